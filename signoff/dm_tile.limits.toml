@@ -22,3 +22,8 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.5
+
+# outline frozen at RTL freeze: 111.672 x 57.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 6392.2

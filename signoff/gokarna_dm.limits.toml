@@ -153,3 +153,8 @@ max = 0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# outline frozen at RTL freeze: 496.584 x 126.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 62748.4
