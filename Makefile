@@ -7,21 +7,17 @@ include tools/tools.mk
 include flow/top/top.mk
 
 TILE := build/tile
-STEP1 := $(TILE)/step1
 TILE_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_step.sv rtl/dm_tile.sv
-STEP_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_step.sv
 SESSION := flow/common/kit.tcl flow/common/session.tcl
 
 .PHONY: tile-handoff
-.PHONY: tile-synth tile-floorplan tile-place tile-ir tile-views ci-tile tile-step1 tile-cts tile-route tile-final tile-signoff
+.PHONY: tile-synth tile-floorplan tile-place tile-ir tile-views ci-tile tile-cts tile-route tile-final tile-signoff
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 # each layout stage reads the database of the one before and saves its own, with a DEF
 $(TILE)/%: DESIGN = dm_tile
 $(TILE)/%: SDC = sdc/dm_tile.sdc
-$(STEP1)/%: DESIGN = dm_step
-$(STEP1)/%: SDC = sdc/dm_tile_step1.sdc
 stage_env = DESIGN=$(DESIGN) BUILD_DIR=$* SDC_FILE=$(SDC) NETLIST=$*/synth/$(DESIGN).v
 
 # $(call logged,COMMAND,LOG): a failing step shows the end of its log
@@ -75,11 +71,6 @@ $(TILE)/synth/netlist.done: $(TILE_RTL) sdc/dm_tile.sdc tools/synth.tcl flow/com
 	$(call logged,$(SYNTHESIZE) dm_tile sdc/dm_tile.sdc $(@D) $(TILE_RTL),$(@D)/synth.log)
 	cp sdc/dm_tile.sdc $(@D)/dm_tile.sdc
 	touch $@
-$(STEP1)/synth/netlist.done: $(STEP_RTL) sdc/dm_tile_step1.sdc tools/synth.tcl flow/common/kit.tcl
-	mkdir -p $(@D)
-	$(call logged,$(SYNTHESIZE) dm_step sdc/dm_tile_step1.sdc $(@D) $(STEP_RTL),$(@D)/synth.log)
-	cp sdc/dm_tile_step1.sdc $(@D)/dm_step.sdc
-	touch $@
 
 # abstract and timing views for the top, each corner in a session of its own; the SS session writes the LEF
 $(TILE)/views/dm_tile.lef: $(TILE)/views/dm_tile_SS.lib ;
@@ -112,7 +103,6 @@ tile-place: $(TILE)/reports/place/summary.rpt
 tile-ir: $(TILE)/reports/place/ir_VDD.rpt
 tile-views: $(TILE)/views/dm_tile.lef $(TILE)/views/dm_tile_SS.lib $(TILE)/views/dm_tile_TT.lib $(TILE)/views/dm_tile_FF.lib
 ci-tile: $(TILE)/global_place.odb
-tile-step1: $(STEP1)/reports/place/summary.rpt
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/reports/route/timing.done $(TILE)/reports/eco/timing.done
 tile-final: $(TILE)/final.gds $(TILE)/reports/final/timing.done doc/images/dm_tile.png

@@ -6,6 +6,10 @@ position 0 is a power of two and its first cycle is a shift. It was synthesized 
 ``make tile-step1`` to check that one carry-propagate add per cycle fits the 1.0 GHz clock at SS before the
 rest of the tile is laid out.
 
+The target ``tile-step1``, ``sdc/dm_tile_step1.sdc`` and the lone-step branches of ``flow/tile/floorplan.tcl``
+were removed once the tile had signed off, since the delivered block does not use them. This record keeps
+what that run decided, and the commit before the removal (9169b74) still rebuilds it.
+
 Set-up
 ------
 

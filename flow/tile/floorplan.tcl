@@ -12,15 +12,10 @@ set_estimates
 set_dont_use $kit_dont_use
 
 # outline in rows of 0.27 um and sites of 0.054 um. The tile is 2:1, wide along the spine, and
-# runs/tile-synth.rst derives its size. A lone step gets the strip of full tile height that it takes in the tile
-# (runs/tile-step1.rst).
-set outline [dict get {
-  dm_tile {rows 204 sites 2028}
-  dm_step {rows 208 sites 196}
-} $design]
+# runs/tile-synth.rst derives its size.
 set margin 1.08
-set core_width [expr {[dict get $outline sites] * 0.054}]
-set core_height [expr {[dict get $outline rows] * 0.27}]
+set core_width [expr {2028 * 0.054}]
+set core_height [expr {204 * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $kit_site \
@@ -53,7 +48,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # pins on the south edge, which faces the spine: inputs west of the middle, outputs east of it, and the clock
-# at the middle for the tree. A lone step takes its data from the west and hands them on to the east.
+# at the middle for the tree
 set middle [expr {$die_width / 2}]
 set inputs {}
 set outputs {}
@@ -68,13 +63,8 @@ foreach term [[ord::get_db_block] getBTerms] {
     lappend inputs $name
   }
 }
-if {$design eq "dm_step"} {
-  set_io_pin_constraint -pin_names $inputs -region left:*
-  set_io_pin_constraint -pin_names $outputs -region right:*
-} else {
-  set_io_pin_constraint -pin_names $inputs -region bottom:2-[expr {$middle - 1}]
-  set_io_pin_constraint -pin_names $outputs -region bottom:[expr {$middle + 1}]-[expr {$die_width - 2}]
-}
+set_io_pin_constraint -pin_names $inputs -region bottom:2-[expr {$middle - 1}]
+set_io_pin_constraint -pin_names $outputs -region bottom:[expr {$middle + 1}]-[expr {$die_width - 2}]
 set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
 place_pins -hor_layers M4 -ver_layers M5
 
