@@ -158,70 +158,142 @@ def routing_setting(path):
     return [layer for pair in settings for layer in pair if layer]
 
 
-def chain(design, start, macros):
-    """Flops from a port along SI and QN, through buffers, inverters and lockups, to the first block pin or output port.
-    A net that a port or a lockup drives may load nothing but the chain."""
-    drivers, sinks = {}, {}
+def connections(design, macros):
+    """The loads of each net, the net on each instance pin, and the instance pin or input port that drives each net."""
+    sinks, nets, drivers = {}, {}, {}
     for net, terms in design["nets"].items():
         for inst, term in terms:
             sinks.setdefault(net, []).append((inst, term))
-            drivers[(inst, term)] = net
+            nets[(inst, term)] = net
+            if inst == "PIN":
+                drives = design["pins"].get(term, {}).get("direction") == "INPUT"
+            else:
+                master = design["components"].get(inst, {}).get("master", "")
+                drives = macros.get(master, {}).get("directions", {}).get(term) == "OUTPUT"
+            if drives:
+                drivers.setdefault(net, []).append((inst, term))
+    return {"sinks": sinks, "nets": nets, "drivers": drivers}
+
+
+def clock_roots(design, links):
+    """The clock of each scan flop and latch: the port behind its CLK pin, back through buffers, inverters and clock
+    gates, marked when an odd number of inverters lies on the way."""
+    roots = {}
+    for name, component in design["components"].items():
+        if not component["master"].startswith(("SDFH", "DLL")):
+            continue
+        net, inverted, root = links["nets"].get((name, "CLK")), False, None
+        for _ in range(1000):
+            if len(links["drivers"].get(net, [])) != 1:
+                break
+            inst, term = links["drivers"][net][0]
+            if inst == "PIN":
+                root = term
+                break
+            master = design["components"][inst]["master"]
+            if master.startswith(("BUF", "HB", "INV")):
+                inverted ^= master.startswith("INV")
+                net = links["nets"].get((inst, "A"))
+            elif master.startswith("ICG"):
+                net = links["nets"].get((inst, "CLK"))
+            else:
+                root = f"{inst}/{term}"
+                break
+        roots[name] = f"{root} inverted" if root and inverted else root
+    return roots
+
+
+def chain(design, start, links, clocks):
+    """Flops from a port along SI and QN, through lockups, buffers, delay cells and inverter pairs, to the first block
+    pin or scan output port, which a lockup must drive. Nets from a port or a lockup may load nothing but the chain,
+    and the clock may change only across a lockup on the clock that launches into it. Returns the flops, lockups,
+    buffers and inverters on the way, the end and the first error."""
+    sinks, drivers = links["sinks"], links["drivers"]
+    counts = {"flops": 0, "lockups": 0, "buffers": 0, "inverters": 0}
 
     def onward(net, strict):
-        """The chain's next stops beyond a net, the nearest ones first through buffer and inverter trees, and the
-        other loads on the way."""
-        found, stray, deeper = [], [], []
-        for inst, term in sinks.get(net, []):
-            if inst == "PIN":
-                if term != start and design["pins"].get(term, {}).get("direction") == "OUTPUT":
-                    found.append(("port", term, None))
-                continue
-            master = design["components"].get(inst, {}).get("master", "")
-            if macros.get(master, {}).get("directions", {}).get(term) == "OUTPUT":
-                continue
-            if master.startswith("SDFH") and term == "SI":
-                found.append(("flop", inst, drivers.get((inst, "QN"))))
-            elif master.startswith("DLL") and term == "D":
-                found.append(("lockup", inst, drivers.get((inst, "Q"))))
-            elif master == "dm_tile" and term.startswith("scan_in"):
-                found.append(("block", f"{inst}/{term}", None))
-            elif master.startswith(("BUF", "HB", "INV")) and term == "A" and drivers.get((inst, "Y")):
-                deeper.append(drivers[(inst, "Y")])
-            elif strict:
-                stray.append(f"{inst}/{term}")
-        if not found or strict:
-            for following in deeper:
-                more, others = onward(following, strict)
-                found += more
-                stray += others
-        return found, stray
+        """The chain's stops beyond a net, each with the buffers and inverters passed to reach it, and the loads that
+        are neither, which count only where strict."""
+        stops, stray = [], []
+        passed = {net: (0, 0)}
+        queue = [net]
+        while queue:
+            here = queue.pop(0)
+            buffers, inverters = passed[here]
+            for inst, term in sinks.get(here, []):
+                if (inst, term) in drivers.get(here, []):
+                    continue
+                if inst == "PIN":
+                    if term.startswith("scan_out"):
+                        stops.append(("port", term, None, buffers, inverters))
+                    elif strict:
+                        stray.append(term)
+                    continue
+                master = design["components"].get(inst, {}).get("master", "")
+                if master.startswith("SDFH") and term == "SI":
+                    stops.append(("flop", inst, links["nets"].get((inst, "QN")), buffers, inverters))
+                elif master.startswith("DLL") and term == "D":
+                    stops.append(("lockup", inst, links["nets"].get((inst, "Q")), buffers, inverters))
+                elif master == "dm_tile" and term.startswith("scan_in"):
+                    stops.append(("block", f"{inst}/{term}", None, buffers, inverters))
+                elif master.startswith(("BUF", "HB", "INV")) and term == "A" and (inst, "Y") in links["nets"]:
+                    following = links["nets"][(inst, "Y")]
+                    if following not in passed:
+                        inverter = master.startswith("INV")
+                        passed[following] = (buffers + (not inverter), inverters + inverter)
+                        queue.append(following)
+                elif strict:
+                    stray.append(f"{inst}/{term}")
+        return stops, stray
+
+    def result(end, error):
+        return counts, end, error
 
     net = next((net for net, terms in design["nets"].items() if ("PIN", start) in terms), None)
     if net is None:
-        return 0, 0, None, f"no net at {start}"
-    flops, lockups, strict = 0, 0, True
-    for _ in range(100000):
+        return result(None, f"no net at {start}")
+    strict, previous, launch, seen = True, None, None, set()
+    while True:
         stops, stray = onward(net, strict)
         if stray:
-            return flops, lockups, None, f"net {net} also loads {stray[:3]}"
+            return result(None, f"net {net} also loads {stray[:3]}")
         if len(stops) != 1:
-            return flops, lockups, None, f"{len(stops)} chain sinks beyond net {net}"
-        kind, name, following = stops[0]
+            return result(None, f"{len(stops)} chain sinks beyond net {net}" +
+                          (f" {[stop[1] for stop in stops[:3]]}" if stops else ""))
+        kind, name, following, buffers, inverters = stops[0]
+        if inverters % 2:
+            return result(None, f"odd count of {inverters} inverters from net {net} to {name}, which inverts the "
+                          "shift data")
+        counts["buffers"] += buffers
+        counts["inverters"] += inverters
         if kind in ("port", "block"):
-            return flops, lockups, name, None
-        flops += kind == "flop"
-        lockups += kind == "lockup"
+            if previous is None or previous[0] != "lockup":
+                return result(name, f"{name} is reached from {previous[1] if previous else start}, not from a lockup")
+            return result(name, None)
+        if name in seen:
+            return result(None, f"the chain meets {name} twice")
+        seen.add(name)
+        clock = clocks.get(name)
+        if clock is None:
+            return result(None, f"{name} has no clock port behind it")
+        if kind == "flop":
+            if launch is not None and clock != launch and previous[0] != "lockup":
+                return result(None, f"no lockup before {name}, where {launch} hands over to {clock}")
+            launch = clock
+        elif launch is not None and clock != launch:
+            return result(None, f"lockup {name} is on {clock}, the flops before it on {launch}")
+        counts[f"{kind}s"] += 1
         strict = kind == "lockup"
+        previous = (kind, name)
         if following is None:
-            return flops, lockups, None, f"{name} drives nothing"
+            return result(None, f"{name} drives nothing")
         net = following
-    return flops, lockups, None, "the chain does not end"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds the placed top and tile to the floorplan and scan targets.")
-    parser.add_argument("--top", required=True, help="placed DEF of gokarna_dm")
-    parser.add_argument("--tile", required=True, help="placed DEF of dm_tile")
+    parser = argparse.ArgumentParser(description="Holds the top and tile to the floorplan and scan targets.")
+    parser.add_argument("--top", required=True, help="placed, stitched or routed DEF of gokarna_dm")
+    parser.add_argument("--tile", required=True, help="placed or routed DEF of dm_tile")
     parser.add_argument("--tile-lef", default="build/tile/views/dm_tile.lef")
     parser.add_argument("--top-flow", default="flow/top/load.tcl")
     parser.add_argument("--tile-flow", default="flow/common/session.tcl")
@@ -356,26 +428,38 @@ def main():
            (f"; above: {high}" if high else ""))
 
     # scan chains: two in each tile, sixteen at the top, each through its tile, balanced
+    def described(counts, end):
+        def many(count, noun):
+            return f"{count} {noun}{'s' * (count != 1)}"
+        return (f"{many(counts['flops'], 'flop')}, {many(counts['lockups'], 'lockup')}, "
+                f"{many(counts['buffers'], 'buffer')} and {many(counts['inverters'], 'inverter')} on the path, "
+                f"ends at {end}")
+
+    links = connections(tile, macros)
+    clocks = clock_roots(tile, links)
     tile_chains = {}
     for k in (0, 1):
-        flops, lockups, end, error = chain(tile, f"scan_in[{k}]", macros)
-        ok = error is None and end == f"scan_out[{k}]" and lockups == 1
-        report(ok, f"tile chain {k}", f"{flops} flops, {lockups} lockup, ends at {end}" + (f"; {error}" if error else ""))
-        tile_chains[k] = flops
+        counts, end, error = chain(tile, f"scan_in[{k}]", links, clocks)
+        ok = error is None and end == f"scan_out[{k}]" and counts["lockups"] == 1
+        report(ok, f"tile chain {k}", described(counts, end) + (f"; {error}" if error else ""))
+        tile_chains[k] = counts["flops"]
     tile_flops = sum(c["master"].startswith("SDFH") for c in tile["components"].values())
     report(sum(tile_chains.values()) == tile_flops, "tile flops on chains", f"{sum(tile_chains.values())} of {tile_flops}")
+
+    links = connections(top, macros)
+    clocks = clock_roots(top, links)
     lengths = {}
     chained = 0
     for k in range(16):
-        flops, lockups, end, error = chain(top, f"scan_in[{k}]", macros)
-        tile_number = k // 2
-        expected = f"u_tile_{tile_number}/scan_in[{k % 2}]"
-        through = end is not None and end.endswith(expected) and lockups >= 1
-        if error or not through:
-            report(False, f"top chain {k}", f"ends at {end}, expected {expected}" + (f"; {error}" if error else ""))
-            continue
-        chained += flops
-        lengths[k] = flops + tile_chains[k % 2]
+        counts, end, error = chain(top, f"scan_in[{k}]", links, clocks)
+        expected = f"u_tile_{k // 2}/scan_in[{k % 2}]"
+        through = (error is None and re.fullmatch(rf"(\S*\.)?{re.escape(expected)}", end) is not None
+                   and counts["lockups"] >= 1)
+        report(through, f"top chain {k}", described(counts, end) + (f"; {error}" if error else "") +
+               ("" if through else f"; expected {expected}"))
+        if through:
+            chained += counts["flops"]
+            lengths[k] = counts["flops"] + tile_chains[k % 2]
     if args.before_tree:
         print("NOT JUDGED chain balance and top flops on chains: the top is not stitched before its tree stage")
         lengths = {}

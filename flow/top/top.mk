@@ -79,17 +79,22 @@ top-floorplan: $(TOP)/reports/pdn.png
 top-bumps: signoff/gokarna_dm.power.toml
 top-ir: $(TOP)/ir/VSS.voltage.csv
 top-place: $(TOP)/reports/place/summary.rpt $(TOP)/reports/place.png
-top-stitch: $(TOP)/stitch.odb top-chains check-floorplan
+top-stitch: $(TOP)/stitch.odb top-chains
 top-cts: $(TOP)/cts.odb $(TOP)/reports/cts.png
 top-route: $(TOP)/reports/route/timing.done $(TOP)/reports/eco/timing.done
 top-final: $(TOP)/final.gds $(TOP)/reports/final/timing.done doc/images/gokarna_dm.png
 ci-top: $(TOP)/global_place.odb
 
-# the tile is judged on its routed DEF once there is one, since its utilization target holds after the tree;
-# the top on its stitched DEF, the first with every flop on a chain
-TILE_DEF = $(firstword $(wildcard build/tile/final.def) build/tile/place.def)
-check-floorplan: $(TOP)/stitch.def $(TILE_DEF) flow/check_floorplan.py
-	python3 flow/check_floorplan.py --top $(TOP)/stitch.def --tile $(TILE_DEF)
+# both levels on their routed DEFs; a chain that skips its lockup and a pin on the wrong edge must fail
+check-floorplan: $(TOP)/final.def $(TILE_FINAL).def flow/check_floorplan.py tests/checks/make_bad_floorplan.py
+	python3 flow/check_floorplan.py --top $(TOP)/final.def --tile $(TILE_FINAL).def --tile-lef $(TILE_VIEWS)/dm_tile.lef
+	python3 tests/checks/make_bad_floorplan.py $(TOP)/final.def $(TOP)/floorplan_bad
+	$(EXPECT) fail floorplan-lockup-bypass $(TOP)/floorplan_bad/lockup_bypass.log 'FAIL top chain [0-9]+: .*no lockup before' \
+	  python3 flow/check_floorplan.py --top $(TOP)/floorplan_bad/top_lockup_bypass.def --tile $(TILE_FINAL).def \
+	  --tile-lef $(TILE_VIEWS)/dm_tile.lef
+	$(EXPECT) fail floorplan-pin-side $(TOP)/floorplan_bad/pin_side.log 'FAIL top pin sides: .*wrong: .*in_valid' \
+	  python3 flow/check_floorplan.py --top $(TOP)/floorplan_bad/top_pin_side.def --tile $(TILE_FINAL).def \
+	  --tile-lef $(TILE_VIEWS)/dm_tile.lef
 
 # the sixteen chains through the tiles' own
 top-chains: $(TOP)/stitch.def $(TILE_FINAL).def
