@@ -92,6 +92,17 @@ if {$mode eq "func"} {
   # flow/check_floorplan.py traces every scan_in and fails on any other load.
   set_max_delay -ignore_clock_latency $clk_period -from $scan_inputs
   set_false_path -hold -from $scan_inputs
+
+  # The stitch ends the hclk segment of a chain with a lockup latch on hclk, whose Q feeds the SI pin of the
+  # next flop, a clk flop. The two clocks are unrelated in this mode and scan_en low deselects that SI, so the
+  # path is bounded at one clk period with no hold check, as scan_in is. Paths from the lockup to any other pin
+  # stay timed. Shift mode times it in full, since the tester gives both clocks.
+  set hclk_lockups [all_registers -level_sensitive -clock hclk]
+  if {[llength $hclk_lockups]} {
+    set clk_scan_inputs [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "name == SI"]
+    set_max_delay -ignore_clock_latency $clk_period -from $hclk_lockups -to $clk_scan_inputs
+    set_false_path -hold -from $hclk_lockups -to $clk_scan_inputs
+  }
 } else {
   # scan chains, from and to the tester
   set_input_delay {*}$at_clk -max 3000 $scan_inputs

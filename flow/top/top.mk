@@ -10,7 +10,7 @@ TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(TILE
 top_env = BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS) NETLIST=$(TOP_NETLIST) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-stitch top-chains top-cts top-route top-final \
-  top-signoff flat-timing ci-top check-floorplan
+  top-signoff flat-timing ci-top check-floorplan clock-crossings
 
 # synthesis
 $(TOP)/synth/gokarna_dm.v: $(TOP_RTL) sdc/gokarna_dm.sdc tools/synth.tcl flow/common/kit.tcl $(TILE_VIEWS)/dm_tile_SS.lib
@@ -138,3 +138,17 @@ $(TOP)/views/gokarna_dm_%.lib: flow/top/views.tcl $(TOP)/final.odb $(TOP)/final.
 	$(call logged,$(top_env) CORNER=$* TIMING_VIEWS=1 $(LAYOUT) $<,$(@D)/views_$*.log)
 	sed -i '1{/generated-by:/d}' $@ $(if $(filter SS,$*),$(@D)/gokarna_dm.lef)
 top-views: $(TOP)/views/gokarna_dm.lef $(TOP)/views/gokarna_dm_SS.lib $(TOP)/views/gokarna_dm_TT.lib $(TOP)/views/gokarna_dm_FF.lib
+
+# every path between clk and hclk in func mode at SS and FF is one of the written crossings, each corner in a
+# session of its own; the case without the lockup's bound must fail
+CROSSINGS := $(TOP)/crossings
+crossings_env = $(top_env) STAGE=final DM_MODE=func
+clock-crossings: checks/clock_crossings.tcl $(TOP)/final.odb $(TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
+	mkdir -p $(CROSSINGS)
+	status=0; for corner in SS FF; do \
+	  $(crossings_env) CORNER=$$corner $(LAYOUT) $< > $(CROSSINGS)/func_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(synchronous|FIGURE|PASS|FAIL)' $(CROSSINGS)/func_$$corner.log || { tail -n 5 $(CROSSINGS)/func_$$corner.log; status=1; }; \
+	done; exit $$status
+	sed '/-from $$hclk_lockups/d' sdc/gokarna_dm.sdc > $(CROSSINGS)/unbounded_lockup.sdc
+	$(EXPECT) fail crossings-unbounded-lockup $(CROSSINGS)/unbounded_lockup.log 'synchronous hold hclk -> clk: u_scan_lockup_hclk' \
+	  env $(crossings_env) SDC_FILE=$(CROSSINGS)/unbounded_lockup.sdc CORNER=FF $(LAYOUT) $<
