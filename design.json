@@ -60,6 +60,7 @@
       "+test=sets",
       "+test=enables",
       "+test=creset",
+      "+test=creset_sweep",
       "+test=freset",
       "+test=powerup",
       "+test=ahb",

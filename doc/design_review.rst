@@ -126,7 +126,9 @@ exercises each case. It records where a case is covered, not a result.
      - high
      - After its reset the compute domain waits for ``crst_seen`` high and
        then for the request low before it takes a request.
-     - creset (short pulse during a commit)
+     - creset (short pulse during a commit), creset_sweep (a swap write at
+       every ``hclk`` edge from 10 before to 12 or 15 after pulses of 3 and
+       10 cycles, 98 points)
    * - S3
      - When the fabric left reset before the compute domain, nothing answered
        the read-back, and library writes were held indefinitely.

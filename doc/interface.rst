@@ -676,6 +676,11 @@ CRST = 1:
 * ``SET``, ``CAND_EN``, ``CTRL`` reads and ``STATUS`` accesses behave as
   usual.
 
+The fabric acts on the compute reset one ``hclk`` cycle before ``STATUS``
+shows it. A ``CTRL`` write, library read or ``NOVALID`` access whose data phase
+ends at the edge just before CRST reads 1 already gets ERROR, and a commit
+pending at that edge is already aborted. Both effects end when CRST falls.
+
 A commit that was requested before the reset never runs after it, even when
 the reset is short.
 

@@ -9,7 +9,7 @@ module gokarna_dm_tb;
   localparam int RESET_EDGE = 3;
   localparam int SETS = 16;
   localparam int ENTRIES = 128;
-  localparam int VERSIONS = 256;
+  localparam int VERSIONS = 1024;
   localparam int SLOTS = 128;
   localparam int AHB_TIMEOUT = 2000;
   localparam int TILE_RECORDS = 4096;
@@ -603,6 +603,9 @@ module gokarna_dm_tb;
         version = new_version(fabric_copy, set_model, enable_model);
         current_high = version;
         commit_in_flight = 1;
+        // a compute reset may be under way without the fabric having seen it yet
+        if (crst_model == UNKNOWN)
+          aborted_model = UNKNOWN;
       end
       STATUS_ADDR: if (op.data[1] && aborted_model != UNKNOWN) aborted_model = 0;
       NOVALID_ADDR: novalid_clear_due = 1;
@@ -1243,6 +1246,7 @@ module gokarna_dm_tb;
       "powerup": return 8;
       "ahb": return 9;
       "scan": return 10;
+      "creset_sweep": return 11;
       default: return -1;
     endcase
   endfunction
@@ -1557,6 +1561,168 @@ module gokarna_dm_tb;
     wait_drained();
     if (ignored_after_rise < 2)
       fail("no index was presented in the two edges after rst_n rose");
+  endtask
+
+  // commit write against a short compute reset
+  localparam int SWEEP_SET = 11;
+  localparam int SWEEP_SHORT = 3;
+  localparam int SWEEP_LONG = 10;
+  localparam int SWEEP_BEFORE = 10;
+  localparam int SWEEP_AFTER = 10;
+  localparam int SWEEP_LEAD = SWEEP_BEFORE + 4;
+  localparam int SWEEP_READS = 36;
+  localparam int SWEEP_WATCH = 200;
+
+  localparam int REFUSED = 0;
+  localparam int ABORTED_COMMIT = 1;
+  localparam int COMPLETED = 2;
+  localparam int AFTER_RESET = 3;
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      REFUSED: return "refused";
+      ABORTED_COMMIT: return "aborted";
+      COMPLETED: return "completed";
+      default: return "after the reset";
+    endcase
+  endfunction
+
+  // rst_n falls at the first clk falling edge after hclk edge start + SWEEP_LEAD, or one clk cycle later
+  // when phase is 1, and the CTRL write completes offset hclk edges after that hclk edge. Every other
+  // transfer is a STATUS read, so that CRST, ABORTED and COPY are seen at each hclk edge around the write.
+  task automatic sweep_point(input int cycles, input int phase, input int offset, output int outcome);
+    ahb_op_t ops [$];
+    ahb_result_t seen [$];
+    logic [31:0] data;
+    longint start;
+    longint release_edge;
+    int write_at;
+    int rise;
+    bit old_copy;
+    bit switched;
+    string point;
+
+    point = $sformatf("pulse %0d, phase %0d, offset %0d", cycles, phase, offset);
+    load_set(SWEEP_SET, 1);
+    configure(4'(SWEEP_SET), ALL_ENABLED);
+    old_copy = fabric_copy;
+
+    write_at = SWEEP_LEAD - 2 + offset;
+    for (int i = 0; i < SWEEP_READS; i++)
+      ops.push_back(i == write_at ? write_op(CTRL_ADDR, {31'($urandom), 1'b1}) : read_op(STATUS_ADDR));
+    @(posedge hclk);
+    start = hclk_edge;
+    fork
+      ahb_exec(ops);
+      begin
+        while (hclk_edge < start + SWEEP_LEAD)
+          @(posedge hclk);
+        if (phase != 0)
+          @(posedge clk);
+        compute_reset_assert();
+        wait_clk(cycles);
+        compute_reset_release();
+        release_edge = clk_edge;
+      end
+    join
+    seen = ahb_results;
+
+    // first read of CRST as 1
+    rise = -1;
+    for (int i = 0; i < SWEEP_READS; i++)
+      if (i != write_at && rise < 0 && seen[i].data[0])
+        rise = i;
+    if (rise < 0) begin
+      fail($sformatf("%s: CRST never read 1", point));
+      finish_run();
+    end
+    data = seen[SWEEP_READS - 1].data;
+    if (data[0])
+      poll(STATUS_ADDR, CRST, 32'd0, data);
+    crst_model = 0;
+
+    if (seen[write_at].error) begin
+      // CRST is 1 in the data phase, so one neighbour read shows it
+      if (!seen[write_at - 1].data[0] && !seen[write_at + 1].data[0])
+        fail($sformatf("%s: CTRL write got ERROR, CRST read 0 just before and after it", point));
+      outcome = REFUSED;
+    end else begin
+      if (seen[write_at - 1].data[0] && seen[write_at + 1].data[0])
+        fail($sformatf("%s: CTRL write got OKAY, CRST read 1 just before and after it", point));
+      if (rise < write_at) begin
+        aborted_model = 0;
+        poll(CTRL_ADDR, PENDING, 32'd0, data);
+        ahb_read(STATUS_ADDR, data);
+        outcome = AFTER_RESET;
+      end else begin
+        // aborted if and only if COPY had not switched when CRST rose
+        switched = 0;
+        for (int i = write_at + 1; i < rise; i++)
+          if (seen[i].data[2] != old_copy)
+            switched = 1;
+        resolve_commit(data);
+        if (data[1] == switched)
+          fail($sformatf("%s: ABORTED %0d after CRST rose with COPY %sswitched", point, data[1],
+                         switched ? "" : "not "));
+        outcome = switched ? COMPLETED : ABORTED_COMMIT;
+      end
+    end
+
+    // ABORTED rises with CRST, and only for a commit that was still pending
+    for (int i = 0; i < SWEEP_READS; i++)
+      if (i != write_at && seen[i].data[1] != (outcome == ABORTED_COMMIT && i >= rise))
+        fail($sformatf("%s: ABORTED read %0d at transfer %0d, CRST first read 1 at transfer %0d", point,
+                       seen[i].data[1], i, rise));
+    if (outcome == REFUSED)
+      for (int i = 0; i < SWEEP_READS; i++)
+        if (i != write_at && seen[i].data[2] != old_copy)
+          fail($sformatf("%s: COPY changed after a refused CTRL write", point));
+
+    // the reset disabled every tile, and a late commit would enable them again
+    while (clk_edge < release_edge + SWEEP_WATCH)
+      @(posedge clk);
+    ahb_read(CTRL_ADDR, data);
+    ahb_read(STATUS_ADDR, data);
+    $display("%s: %s, STATUS %h", point, outcome_name(outcome), data);
+
+    // clean state for the next point
+    ahb_write(STATUS_ADDR, ABORTED);
+    ahb_read(STATUS_ADDR, data);
+    commit(0);
+    wait_clk(30);
+  endtask
+
+  task automatic run_creset_sweep();
+    int lengths [2];
+    int points;
+    start_with_set(SWEEP_SET, 0);
+    traffic_mode = TRAFFIC_FULL;
+    wait_clk(100);
+
+    lengths = '{SWEEP_SHORT, SWEEP_LONG};
+    points = 0;
+    for (int length = 0; length < 2; length++)
+      for (int phase = 0; phase < 2; phase++) begin
+        int counts [4];
+        int last;
+        counts = '{0, 0, 0, 0};
+        last = (lengths[length] + 1) / 2 + SWEEP_AFTER;
+        for (int offset = -SWEEP_BEFORE; offset <= last; offset++) begin
+          int outcome;
+          sweep_point(lengths[length], phase, offset, outcome);
+          counts[outcome]++;
+          points++;
+        end
+        $display("pulse %0d, phase %0d: refused %0d, aborted %0d, completed %0d, after the reset %0d",
+                 lengths[length], phase, counts[REFUSED], counts[ABORTED_COMMIT], counts[COMPLETED],
+                 counts[AFTER_RESET]);
+        // the window must reach from a commit that beats the reset to one that follows it
+        for (int kind = 0; kind < 4; kind++)
+          if (counts[kind] == 0)
+            fail($sformatf("pulse %0d, phase %0d: no point %s", lengths[length], phase, outcome_name(kind)));
+      end
+    $display("sweep points %0d", points);
+    wait_drained();
   endtask
 
   task automatic fabric_reset_pulse(input int cycles, input ahb_op_t first [$]);
@@ -1929,6 +2095,7 @@ module gokarna_dm_tb;
       8: run_powerup();
       9: run_ahb();
       10: run_scan();
+      11: run_creset_sweep();
       default: ;
     endcase
   endtask
@@ -1936,7 +2103,7 @@ module gokarna_dm_tb;
   initial begin
     int test_number;
     int watchdog_cycles;
-    real offsets [11];
+    real offsets [12];
 
     clk = 0;
     hclk = 0;
@@ -2042,7 +2209,7 @@ module gokarna_dm_tb;
       test_name = "workload";
     test_number = run_number(test_name);
     // a different hclk phase in each run, away from the clk edges and sample points
-    offsets = '{0.31, 0.43, 0.57, 0.69, 0.19, 0.93, 0.81, 0.07, 0.47, 0.13, 0.61};
+    offsets = '{0.31, 0.43, 0.57, 0.69, 0.19, 0.93, 0.81, 0.07, 0.47, 0.13, 0.61, 0.87};
     hclk_offset = (test_number >= 0 ? offsets[test_number] : 0.31) * period_ns;
     clk_half = period_ns / 2.0;
     $timeformat(-9, 3, " ns", 12);
