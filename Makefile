@@ -91,10 +91,12 @@ doc/images/dm_tile.png: flow/tile/image.tcl $(TILE)/final.def
 	mkdir -p $(@D)
 	magick $(TILE)/reports/final.png -resize 1000x -colors 32 $@
 
-# sign-off of the final tile; SIGNOFF_ONLY=slack,electrical gives the quick look between layouts
+# sign-off of the final tile; SIGNOFF_ONLY=slack,electrical gives the quick look between layouts, and
+# TILE_SIGNOFF_FLAGS passes --record or --release
 SIGNOFF_OUT ?= $(TILE)/signoff-full
 tile-signoff: $(TILE)/final.def $(TILE)/final.gds
-	signoff run signoff/dm_tile.toml -j $(THREADS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/dm_tile.toml -j $(THREADS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(TILE_SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(SIGNOFF_OUT).log; exit $$status
 
 tile-synth: $(TILE)/synth/netlist.done
@@ -288,8 +290,9 @@ power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	@echo "PASS power-scripts: every case failed as expected"
 
 # every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks;
-# the levels run one after the other, since one whole sign-off takes most of the machine
-.PHONY: signoff handoff
+# the levels run one after the other, since one whole sign-off takes most of the machine. After a change that
+# moves a level's figures, TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: signoff release handoff
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-handoff
@@ -297,15 +300,36 @@ signoff:
 	$(MAKE) tile-checks tile-scan-flush tile-equiv
 	$(MAKE) top-final
 	$(MAKE) top-signoff
-	$(MAKE) top-chains check-floorplan flat-timing reset-x
+	$(MAKE) top-chains check-floorplan clock-crossings flat-timing reset-x
 	$(MAKE) power-ratios shift-power
 
-# hand-off views of both levels
+# the release bars of both levels on the build that make signoff left, each run compared with runs/signoff.csv
+release:
+	$(MAKE) tile-signoff TILE_SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(TILE)/signoff-release
+	$(MAKE) top-signoff TOP_SIGNOFF_FLAGS=--release TOP_SIGNOFF_OUT=$(TOP)/signoff-release
+
+# Hand-off views of both levels: GDS, abstract, timing views at each corner, the routed netlist with its scan
+# flops and lockups, and the extraction and the constraints of each mode and corner as sign-off read them, which
+# only a whole sign-off run of make signoff leaves behind.
 HANDOFF := build/handoff
-handoff: $(TILE)/final.gds $(TILE)/final.def $(TILE)/final.spef $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef \
-  $(FLAT)/gokarna_dm.v $(FLAT)/dm_tile.v top-views
-	mkdir -p $(HANDOFF)/dm_tile $(HANDOFF)/gokarna_dm
-	cp $(TILE)/final.gds $(TILE)/final.def $(TILE)/final.spef $(FLAT)/dm_tile.v views/dm_tile.lef views/dm_tile_*.lib \
-	  sdc/dm_tile.sdc $(HANDOFF)/dm_tile/
-	cp $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.spef $(FLAT)/gokarna_dm.v $(TOP)/views/gokarna_dm.lef \
-	  $(TOP)/views/gokarna_dm_*.lib sdc/gokarna_dm.sdc $(HANDOFF)/gokarna_dm/
+SIGNOFF_CORNERS := SS TT FF
+SIGNOFF_MODES := func shift
+handoff_signoff = $(foreach corner,$(SIGNOFF_CORNERS),$(1)/parasitics/$(corner).spef \
+  $(foreach mode,$(SIGNOFF_MODES),$(1)/timing/$(mode)/$(corner)/effective.sdc))
+handoff_copy = mkdir -p $(2)/lib $(2)/spef $(2)/sdc; \
+  cp $(3) $(2)/; \
+  for corner in $(SIGNOFF_CORNERS); do \
+    cp $(1)/parasitics/$$corner.spef $(2)/spef/$$corner.spef; \
+    for mode in $(SIGNOFF_MODES); do cp $(1)/timing/$$mode/$$corner/effective.sdc $(2)/sdc/$${mode}_$$corner.sdc; done; \
+  done
+TILE_HANDOFF := $(TILE)/final.gds $(FLAT)/dm_tile.v views/dm_tile.lef sdc/dm_tile.sdc
+TOP_HANDOFF := $(TOP)/final.gds $(FLAT)/gokarna_dm.v $(TOP)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
+handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) views/dm_tile_SS.lib top-views $(call handoff_signoff,$(SIGNOFF_OUT)) \
+  $(call handoff_signoff,$(TOP_SIGNOFF_OUT))
+	rm -rf $(HANDOFF)
+	$(call handoff_copy,$(SIGNOFF_OUT),$(HANDOFF)/dm_tile,$(TILE_HANDOFF))
+	cp views/dm_tile_*.lib $(HANDOFF)/dm_tile/lib/
+	$(call handoff_copy,$(TOP_SIGNOFF_OUT),$(HANDOFF)/gokarna_dm,$(TOP_HANDOFF))
+	cp $(TOP)/views/gokarna_dm_*.lib $(HANDOFF)/gokarna_dm/lib/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"

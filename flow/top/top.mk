@@ -106,10 +106,11 @@ doc/images/gokarna_dm.png: $(TOP)/reports/final.png
 	mkdir -p $(@D)
 	magick $< -resize 1200x -colors 32 $@
 
-# sign-off of the final top; SIGNOFF_ONLY=slack,electrical gives the quick look between layouts
+# sign-off of the final top; SIGNOFF_ONLY=slack,electrical gives the quick look between layouts, and
+# TOP_SIGNOFF_FLAGS passes --record or --release
 TOP_SIGNOFF_OUT ?= $(TOP)/signoff-full
 top-signoff: $(TOP)/final.def $(TOP)/final.gds
-	signoff run signoff/gokarna_dm.toml -j $(THREADS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	signoff run signoff/gokarna_dm.toml -j $(THREADS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(TOP_SIGNOFF_FLAGS) \
 	  --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(TOP_SIGNOFF_OUT).log; exit $$status
 
