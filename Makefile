@@ -300,7 +300,7 @@ signoff:
 	$(MAKE) tile-checks tile-scan-flush tile-equiv
 	$(MAKE) top-final
 	$(MAKE) top-signoff
-	$(MAKE) top-chains check-floorplan clock-crossings flat-timing reset-x
+	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
 
 # the release bars of both levels on the build that make signoff left, each run compared with runs/signoff.csv

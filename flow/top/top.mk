@@ -10,7 +10,7 @@ TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(TILE
 top_env = BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS) NETLIST=$(TOP_NETLIST) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-stitch top-chains top-cts top-route top-final \
-  top-signoff flat-timing ci-top check-floorplan clock-crossings
+  top-signoff flat-timing ci-top check-floorplan clock-crossings port-timing
 
 # synthesis
 $(TOP)/synth/gokarna_dm.v: $(TOP_RTL) sdc/gokarna_dm.sdc tools/synth.tcl flow/common/kit.tcl $(TILE_VIEWS)/dm_tile_SS.lib
@@ -153,3 +153,13 @@ clock-crossings: checks/clock_crossings.tcl $(TOP)/final.odb $(TOP)/final.spef s
 	sed '/-from $$hclk_lockups/d' sdc/gokarna_dm.sdc > $(CROSSINGS)/unbounded_lockup.sdc
 	$(EXPECT) fail crossings-unbounded-lockup $(CROSSINGS)/unbounded_lockup.log 'synchronous hold hclk -> clk: u_scan_lockup_hclk' \
 	  env $(crossings_env) SDC_FILE=$(CROSSINGS)/unbounded_lockup.sdc CORNER=FF $(LAYOUT) $<
+
+# insertion delay, skew and slack at the registers behind each port group, for the integration notes; a report,
+# each corner in a session of its own
+PORTS := $(TOP)/ports
+port-timing: checks/port_timing.tcl $(TOP)/final.odb $(TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
+	mkdir -p $(PORTS)
+	for corner in SS FF; do \
+	  $(top_env) STAGE=final CORNER=$$corner $(LAYOUT) $< > $(PORTS)/func_$$corner.log 2>&1 || { tail -n 5 $(PORTS)/func_$$corner.log; exit 1; }; \
+	  grep -E '^(FIGURE|port timing)' $(PORTS)/func_$$corner.log; \
+	done
