@@ -16,17 +16,17 @@ gokarna_dm,bench_latency_cycles,49
 gokarna_dm,bench_load_from_ns,209
 gokarna_dm,bench_load_to_ns,3211
 gokarna_dm,bench_throughput_pct,100
-gokarna_dm,cell_area_um2,481.519
+gokarna_dm,cell_area_um2,475.075
 gokarna_dm,core_area_um2,62212
 gokarna_dm,die_area_um2,62748.4
-gokarna_dm,excepted_endpoints,559
-gokarna_dm,exceptions,21
-gokarna_dm,hold_slack_ns,0.013247
+gokarna_dm,excepted_endpoints,561
+gokarna_dm,exceptions,23
+gokarna_dm,hold_slack_ns,0.011962
 gokarna_dm,latency_spread_cycles,0
 gokarna_dm,max_delays_ns,11
 gokarna_dm,period_ns,1
-gokarna_dm,power_mw,118.918
-gokarna_dm,setup_slack_ns,0.120077
+gokarna_dm,power_mw,118.929
+gokarna_dm,setup_slack_ns,0.099731
 gokarna_dm,synth_cells,1842
 gokarna_dm,timed_endpoints,4454
-gokarna_dm,wire_length_um,98719.2
+gokarna_dm,wire_length_um,102881
