@@ -4,9 +4,10 @@ Integration notes
 Gokarna-DM is delivered as one hardened block, ``gokarna_dm``, that contains
 eight placements of the hardened tile ``dm_tile`` and two SRAM macros
 (``fakeregfile_128x64``). The index framer abuts its west edge and the FEC
-encoder its east edge. The port behaviour is specified in the interface
-document. Figures given here as planned or estimated are replaced by measured
-ones in the run records as the runs are made.
+encoder its east edge. The die is 496.584 x 126.360 um. The port behaviour is
+specified in the interface document. Measured figures come from the clean
+``make signoff`` run of ``runs/signoff-clean-1.rst`` (commit 5993004) unless
+they name another run.
 
 Clocks
 ------
@@ -37,6 +38,46 @@ boundary, with the uncertainty of the timing budgets (30 ps setup and 8 ps hold
 on ``clk``, 60 ps setup and 8 ps hold on ``hclk``). The chip adds no timing
 path between the two clocks beyond the crossing constraints of the block.
 
+The clock trees inside the block give these insertion delays from the clock
+pin. Port registers are the registers that the port groups below reach, and
+their skew is sign-off's, against the mean arrival at those registers. The
+range over every register comes from flat timing across the top and its eight
+tiles (``make flat-timing``).
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+   :widths: 12 10 30 16 32
+
+   * - clock
+     - corner
+     - port registers (mean, skew)
+     - port registers
+     - every register (count)
+   * - ``clk``
+     - SS
+     - 389.7, 10.7
+     - 382.2 to 414.1
+     - 381.2 to 433.3 (33,608)
+   * - ``clk``
+     - FF
+     - 233.8, 7.5
+     - 231.7 to 248.7
+     - 219.9 to 267.9 (33,608)
+   * - ``hclk``
+     - SS
+     - 105.2, 10.2
+     - 107.8 to 138.4
+     - 102.2 to 127.1 (103)
+   * - ``hclk``
+     - FF
+     - 57.7, 6.4
+     - 59.4 to 81.9
+     - 55.7 to 71.0 (103)
+
+The range at the port registers (``make port-timing``) includes the clock
+gate of the index register and the SRAMs' write clocks, which sign-off's
+port skew leaves out.
+
 Resets
 ------
 
@@ -55,10 +96,19 @@ for the block. Integration must keep these rules:
 After ``rst_n`` rises the block accepts indexes from the 3rd ``clk`` edge on.
 A transfer can start as soon as ``hresetn`` rises. One whose address phase
 falls in the first two ``hclk`` edges is held with wait states until the slave
-runs. Until software has
-committed a set, every index returns ``out_none`` = 1, and it does so again
-after every compute reset. The start-up sequence for software is in the commit
-section of the interface document.
+runs. Until software has committed a set, every index returns ``out_none`` =
+1, and it does so again after every compute reset.
+
+A start-up runs in this order. The commit steps are given in full in the
+commit section of the interface document.
+
+#. Start both clocks and hold ``rst_n`` and ``hresetn`` low for at least 3
+   cycles of each.
+#. Release both resets, in either order.
+#. Read ``STATUS`` until SYNCED = 1 and CRST = 0.
+#. Write the library entries, then ``SET`` and ``CAND_EN``, then ``CTRL``, and
+   read ``CTRL`` until PENDING = 0.
+#. Send indexes. Each result follows 49 ``clk`` cycles after its index.
 
 Ports and boundary timing
 -------------------------
@@ -92,6 +142,34 @@ Ports and boundary timing
      -
      - BUFx4 driver, 10 fF
 
+The budgets are met with these slacks on the routed block, setup at SS and
+hold at FF, each on the block's own extraction (``make port-timing``).
+
+.. list-table:: Port slack (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - port group
+     - registers
+     - setup, SS
+     - hold, FF
+   * - ``in_valid``, ``in_index``
+     - 26
+     - +260.4
+     - +25.5
+   * - ``out_*``
+     - 37
+     - +280.1
+     - +85.6
+   * - AHB-Lite inputs
+     - 36
+     - +494.2
+     - +12.4
+   * - AHB-Lite outputs
+     - 36
+     - +282.5
+     - +60.9
+
 The latency from ``in_valid`` to ``out_valid`` is 49 ``clk`` cycles for every
 block, in every condition. The result port has no back-pressure, so the FEC
 encoder must take a result in every cycle in which ``out_valid`` is 1.
@@ -105,14 +183,16 @@ Pin sides and layers
 
    * - edge
      - pins
-   * - west, at the spine
+   * - west, at the spine, on M4
      - ``in_valid``, ``in_index``, ``clk``, ``rst_n``
-   * - east, at the spine
+   * - east, at the spine, on M4
      - ``out_valid``, ``out_labels``, ``out_cand``, ``out_none``
-   * - north, above the SRAM bay
+   * - north, above the SRAM bay, on M5
      - AHB-Lite pins, ``hclk``, ``hresetn``
-   * - north, above the upper tile row
+   * - north, above the upper tile row, on M7
      - ``scan_en``, ``scan_in``, ``scan_out``
+   * - the whole die, on M9
+     - ``VDD`` and ``VSS`` straps, where the bumps land
 
 The block routes signals on M1 to M7. M8 and M9 carry the power grid only, and
 the supply is taken from M9. The block uses every layer up to M9, so the chip
@@ -135,10 +215,33 @@ this feed model, which the chip must match or improve on:
 
 A feed at one point per bump, or a supply along whole straps, is a different
 model, and the split does not hold for the first. The analysis counts 1.5 mW for
-each SRAM. The block is expected near 1.6 W/mm2 at full load, about 100 mW on
-the planned outline (estimate). The routed block draws 117.6 mW at full load at
-the typical corner, SRAMs counted at 1.5 mW each (``runs/power-1.rst``), and
-the tile's own drop was 0.21% in its sign-off (``runs/tile-signoff-2.rst``).
+each SRAM, an estimate. With that model the top drops 0.88% on VDD and 1.07% on
+VSS, and the tile 0.21% in its own sign-off, so the worst sum is under 1.3%.
+
+.. list-table:: Power at the typical corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - load
+     - standard cells
+     - share of full load
+   * - full (``+test=workload``)
+     - 114.60 mW
+     - 100%
+   * - quarter (``+test=quarter``)
+     - 35.05 mW
+     - 30.6%
+   * - idle (``+test=idle``)
+     - 5.64 mW
+     - 4.9%
+   * - scan shift at 100 MHz, random fill
+     - 17.39 mW
+     - 15.2%
+
+The standard-cell figures come from ``make power-ratios shift-power`` on the
+routed netlists of both levels with the testbench's activity. Sign-off's own
+figure for the workload is 118.9 mW, which counts each tile at its own run and
+the SRAMs at their estimate.
 
 Hardened tile
 -------------
@@ -166,8 +269,14 @@ Scan
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
 ``scan_en`` common to all of them. Shift runs at 100 MHz on both clocks with
 ``scan_en`` = 1. ``scan_en`` must be 0 in functional operation. Each chain
-holds half a tile and a share of the top's own flops, about 2,220 flops
-(estimate), and the chains are balanced within 5%.
+holds half a tile and a share of the top's own 564 flops. The chains hold 2,100
+to 2,172 flops, within 3.4% of each other (``checks/chains.py``).
+
+Chain 0 starts with the top's 102 ``hclk`` flops, which end in a lockup latch
+on ``hclk``, and goes on with ``clk`` flops. Every other chain is on ``clk``
+from ``scan_in`` on. Each chain passes a lockup latch on ``clk`` in front of its
+tile chain, and the tile chain ends in the tile's own lockup on ``clk``, so
+every ``scan_out`` is launched from a ``clk`` lockup.
 
 Every flop is a scan flop with an inverting output, so a pattern is inverted at
 every flop along the chain. A lockup latch sits wherever a chain changes clock
@@ -180,26 +289,57 @@ shift modes are timed.
 Hand-off views
 --------------
 
-The Makefile builds these views for the top and for the tile.
+``make handoff`` writes the views of both levels under ``build/handoff/``,
+one folder a level, from the build that ``make signoff`` leaves. It reads the
+extraction and the constraints from that run's whole sign-off, so it needs
+that run first. ``SHA256SUMS`` lists every file. Views of the top that rest on
+the SRAM's typical view (its Liberty views, and every SRAM path in them) are
+estimates, as `SRAM model`_ explains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 34 30 14 22
 
-   * - view
+   * - file (under ``build/handoff/LEVEL/``)
      - content
-   * - GDS
-     - merged layout, including the tiles and the SRAM cells
-   * - LEF
-     - abstract with pins, supply pins and obstructions
-   * - Liberty
-     - timing view for each sign-off corner
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - constraints by mode (``func`` and ``shift``)
+     - corner or mode
+     - written by
+   * - ``final.gds``
+     - merged layout, with the tiles' and the SRAMs' cells in the top's
+     - all
+     - ``make tile-final``, ``make top-final``
+   * - ``dm_tile.lef``, ``gokarna_dm.lef``
+     - abstract: pins, supply pins, obstructions
+     - all
+     - ``make tile-views``, ``make top-views``
+   * - ``lib/LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - timing view, each written in a session of its own with one corner
+       loaded and no port drivers
+     - SS, TT, FF (func mode)
+     - ``make tile-views``, ``make top-views``
+   * - ``dm_tile.v``, ``gokarna_dm.v``
+     - routed netlist with the scan flops, lockups, clock trees and repair
+       buffers
+     - all
+     - ``make flat-timing`` (``checks/write_netlist.tcl``)
+   * - ``spef/SS.spef``, ``TT``, ``FF``
+     - extraction that sign-off read at each corner (one set of RC rules
+       serves all three, so the files are equal)
+     - SS, TT, FF
+     - ``make tile-signoff``, ``make top-signoff``
+   * - ``sdc/func_SS.sdc`` to ``sdc/shift_FF.sdc``
+     - constraints as sign-off applied them, with the port budgets resolved
+       against that corner's clock arrival
+     - func, shift at SS, TT, FF
+     - ``make tile-signoff``, ``make top-signoff``
+   * - ``dm_tile.sdc``, ``gokarna_dm.sdc``
+     - source constraints of both modes (``DM_MODE`` selects one)
+     - func, shift
+     - committed in ``sdc/``
+
+The tile's Liberty views and abstract are also committed in ``views/``, from
+which the top's flow reads them; ``make tile-handoff`` renews them, and the
+top's sign-off checks that the committed and the rebuilt views agree.
 
 SRAM model
 ----------

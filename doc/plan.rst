@@ -740,7 +740,8 @@ being buffers on the spine. Eight tiles and the top come to about 180,700
 placed cells. Seven tiles would give about 158,600, so ``CANDIDATES`` stays at
 8, the value nearest the planned 204,000, and the planned size of the block is
 corrected to about 181,000 placed cells. No logic was added or removed to move
-the count.
+the count. In the clean rebuild of ``runs/signoff-clean-1.rst`` the block has
+180,142 placed cells, 3,438 of them the top's own.
 
 The RTL is frozen at the state that these runs and the sign-off runs of
 ``runs/tile-signoff-1.rst`` used. A later functional change is made as an ECO,
