@@ -154,6 +154,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 3446.7, 475.1 (own cells)
+   * - ``release-1``
+     - release bars of both levels, PASS (tile, top)
+     - +46.2, +99.7
+     - 0
+     - +7.5, +12.0
+     - -
+     - 0
+     - 3446.7, 475.1 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

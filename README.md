@@ -81,6 +81,15 @@ Open items and known weaknesses:
 - Tiles 6 and 7 are named `tile_6.u_tile_6` and `tile_7.u_tile_7`, because they sit in generate blocks
   that `CANDIDATES` switches.
 
+## Releases
+
+| version | commit | `make signoff` run | release bars | verdicts |
+|---|---|---|---|---|
+| 1.0 (tag `v1.0`) | 6b2e17d | [signoff-clean-1](runs/signoff-clean-1.rst), from a clean checkout of 5993004, 59 minutes | [release-1](runs/release-1.rst), `make release` on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, both also under `--release` |
+
+Commit 6b2e17d holds the sources of the clean run with the figures that it recorded. The commits after it
+change documents and run records only.
+
 ## Hand-off views
 
 `make handoff` writes, for each level under `build/handoff/`, the GDS, the LEF abstract, Liberty views at
