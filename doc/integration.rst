@@ -252,10 +252,11 @@ the lower row. Its views:
 * The abstract (LEF) has every signal pin on the spine-facing edge, inputs in
   the west half and outputs in the east half, M6 supply straps as power pins,
   and routing obstructions on M1 to M6.
-* The timing views (Liberty) are made from the routed tile for each sign-off
-  corner, SS at 0.63 V and 100 C with maximum RC and FF with minimum RC. They
-  carry the clock insertion delay of the tile, which the top clock tree
-  balances against.
+* The timing views (Liberty) are written from the routed tile on its
+  extraction for SS, TT and FF, each in a session of its own. The kit has one
+  set of RC rules, which serves every corner. The views carry the clock
+  insertion delay of the tile, 147.9 ps at SS and 87.4 ps at FF at its port
+  registers, which the top clock tree balances against.
 * The tile is also delivered as GDS, netlist and SPEF, for flat timing across
   both levels and for the final merge.
 
