@@ -423,7 +423,7 @@ Address map
      - commit command and pending flag
    * - 0x00C
      - ``STATUS``
-     - RO, bit 1 W1C
+     - RO, bits 1 and 4 W1C
      - domain and copy status
    * - 0x010
      - ``NOVALID``
@@ -525,6 +525,17 @@ a compute reset.
      - 0
      - SYNCED. The fabric knows the committed copy. 0 only after a fabric
        reset, until the read-back completes.
+   * - 4
+     - W1C
+     - 0
+     - RSTDET, release 1.1 only (release 1.0 reads 0 here and ignores writes).
+       A compute reset was seen since software last cleared the bit. It is
+       set whenever CRST is 1 and stays 1 after CRST falls, until a write of
+       1 to bit 4 clears it (see `Sticky compute-reset flag`_).
+   * - 31:5
+     - RO
+     - 0
+     - Reserved.
 
 .. list-table:: NOVALID (0x010)
    :header-rows: 1
@@ -684,6 +695,54 @@ pending at that edge is already aborted. Both effects end when CRST falls.
 A commit that was requested before the reset never runs after it, even when
 the reset is short.
 
+A short compute reset shows CRST = 1 for only a few ``hclk`` cycles, and leaves
+ABORTED = 1 only if a commit was pending. Release 1.1 adds RSTDET, which keeps
+the news until software has seen it.
+
+Sticky compute-reset flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section describes release 1.1. In release 1.0 bit 4 of ``STATUS`` reads 0
+and ignores writes.
+
+RSTDET (``STATUS`` bit 4) is a register of the fabric domain. It is updated at
+each rising edge of ``hclk``, with CRST taken as the value that ``STATUS`` bit 0
+reads in the cycle just before the edge and in the cycle just after it:
+
+* At every edge at which the fabric logic is in reset, RSTDET takes 0.
+* Otherwise, at every edge with CRST = 1 before or after it, RSTDET takes 1.
+  This set wins over a clear at the same edge.
+* Otherwise, a ``STATUS`` write with ``hwdata[4]`` = 1 clears RSTDET at the
+  edge at which it completes with OKAY.
+* Otherwise RSTDET keeps its value.
+
+So every ``STATUS`` read that returns CRST = 1 also returns RSTDET = 1, and a
+read that returns RSTDET = 0 proves that no compute reset was visible to the
+fabric since the clear took effect. After a fabric reset, RSTDET starts at 0; if
+the compute domain is in reset then, RSTDET becomes 1 at the same edge as CRST,
+the first edge at which the fabric logic runs (edge a + k + 2 of the fabric
+reset).
+
+Bits 1 and 4 are cleared independently: a write of 0x10 clears RSTDET only, a
+write of 0x02 clears ABORTED only, and a write of 0x12 clears both. Writes to
+``STATUS`` complete with no wait state and OKAY, during a compute reset too,
+
+Software that polls ``STATUS`` every few microseconds finds every compute reset
+this way:
+
+#. Read ``STATUS``. If RSTDET = 0, nothing happened since the last clear: the
+   candidates are enabled as last committed.
+#. If RSTDET = 1, read ``STATUS`` until CRST = 0. Every candidate is disabled
+   and every result has ``out_none`` = 1 until the next commit.
+#. Write ``STATUS`` with bit 4 = 1 (0x12 to clear ABORTED as well). Clear
+   before committing, so that a compute reset during the new commit is seen at
+   the next poll.
+#. Commit again as in `Commit`_, with the ``SET`` and ``CAND_EN`` in use before
+   the reset. SYNCED is 1 and COPY is unchanged by a compute reset, so a
+   reload (SWAP = 0) restores the previous parameters from the committed copy.
+#. Read ``STATUS`` once more. If RSTDET is 1 again, another compute reset came
+   during the commit: go back to step 2.
+
 Fabric reset
 ~~~~~~~~~~~~
 
@@ -714,14 +773,16 @@ stays 0, because no copy is active in the compute domain.
 
 .. list-table:: STATUS after a reset
    :header-rows: 1
-   :widths: 40 12 12 18 18
+   :widths: 34 10 10 16 12 18
 
    * - state
      - CRST
      - ABORTED
      - COPY
      - SYNCED
+     - RSTDET (1.1)
    * - fabric reset, compute running, before read-back
+     - 0
      - 0
      - 0
      - 0
@@ -731,21 +792,31 @@ stays 0, because no copy is active in the compute domain.
      - 0
      - last committed copy
      - 1
+     - 0
    * - fabric reset while the compute domain is in reset
      - 1
      - 0
      - 0
+     - 1
      - 1
    * - compute reset, commit pending
      - 1
      - 1
      - unchanged
      - 1
+     - 1
    * - compute reset, no commit pending
      - 1
      - unchanged
      - unchanged
      - 1
+     - 1
+   * - after a compute reset, CRST back to 0
+     - 0
+     - unchanged
+     - unchanged
+     - 1
+     - 1 until cleared
 
 Concurrent requests
 -------------------
@@ -809,3 +880,25 @@ follows.
      - ERROR when CRST rises. No commit starts.
    * - compute reset during a held library write
      - The write completes normally when it is no longer held.
+   * - RSTDET cleared as CRST rises (1.1)
+     - The clear completes at the edge after which CRST reads 1 for the first
+       time. RSTDET stays 1.
+   * - RSTDET cleared while CRST = 1 (1.1)
+     - No effect, including a clear that completes at the edge after which
+       CRST reads 0 for the first time. RSTDET stays 1. A clear that completes
+       one edge later, with CRST = 0 on both sides, clears it.
+   * - fabric reset during a compute reset (1.1)
+     - RSTDET takes 0 with the fabric reset, like ABORTED, and becomes 1 again
+       at edge a + k + 2 together with CRST. The compute reset is reported
+       once more.
+   * - ``STATUS`` access in the first ``hclk`` cycle after a fabric reset (1.1)
+     - A read completing at edge a + k + 2, the earliest (a transfer captured
+       at edge a + k or a + k + 1), returns the reset values, CRST = 0 and
+       RSTDET = 0, even if the compute domain is in reset. A clear completing
+       there has no effect when CRST rises at that edge, and otherwise leaves
+       RSTDET at 0. From the next cycle a read returns CRST and RSTDET of the
+       running fabric.
+   * - ``STATUS`` access in the first ``hclk`` cycle after a compute reset ends (1.1)
+     - In the first cycle with CRST = 0 a read returns RSTDET = 1. A clear
+       completing at the edge that ends that cycle clears RSTDET, and a read
+       in the next cycle returns 0.
