@@ -510,7 +510,8 @@ a compute reset.
      - 0
      - CRST. The fabric treats the compute domain as in reset (see
        `Compute reset`_). It follows the compute domain during a fabric
-       reset too, so it can read 1 as soon as the fabric runs.
+       reset too, so it can read 1 from the first cycle after edge a + k + 2
+       of the fabric reset, the edge at which the fabric logic runs again.
    * - 1
      - W1C
      - 0
@@ -724,8 +725,14 @@ the first edge at which the fabric logic runs (edge a + k + 2 of the fabric
 reset).
 
 Bits 1 and 4 are cleared independently: a write of 0x10 clears RSTDET only, a
-write of 0x02 clears ABORTED only, and a write of 0x12 clears both. Writes to
-``STATUS`` complete with no wait state and OKAY, during a compute reset too,
+write of 0x02 clears ABORTED only, and a write of 0x12 clears both. A word
+write to ``STATUS`` completes with no wait state and OKAY, during a compute
+reset too.
+
+RSTDET reports the compute resets that the running fabric sees. A compute reset
+whose CRST window begins and ends while the fabric is itself in reset leaves
+RSTDET at 0, because the fabric reset clears it and CRST is 0 again when the
+fabric runs. Software must therefore commit again after every fabric reset.
 
 Software that polls ``STATUS`` every few microseconds finds every compute reset
 this way:
