@@ -5,6 +5,7 @@ SOURCE_DATES := $(shell python3 flow/source_dates.py)
 
 include tools/tools.mk
 include flow/top/top.mk
+include flow/eco/eco.mk
 
 TILE := build/tile
 TILE_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_step.sv rtl/dm_tile.sv
@@ -215,7 +216,7 @@ check-floorplan-ci: $(TOP)/place.def $(TILE)/place.def flow/check_floorplan.py
 
 # power
 
-POWER := build/power
+POWER ?= build/power
 POWER_LIBS = $(shell echo 'source flow/common/kit.tcl; puts [kit_libs TT]' | tclsh)
 POWER_NETLISTS := $(POWER)/dm_tile.v $(POWER)/gokarna_dm.v
 POWER_VIEWS := checks/power.tcl $(POWER_NETLISTS) $(POWER)/gokarna_dm.spef $(POWER)/dm_tile.spef sdc/gokarna_dm.sdc
@@ -224,6 +225,7 @@ power_activity = python3 checks/power_activity.py $(addprefix --netlist ,$(POWER
   --activity "$(call ACTIVITY,{saif},{scope},{from_ps},{to_ps})"
 power_env = NETLIST_DIR=$(POWER) TOP_SPEF=$(POWER)/gokarna_dm.spef TILE_SPEF=$(POWER)/dm_tile.spef \
   SDC_FILE=sdc/gokarna_dm.sdc
+BENCH ?= tb/gokarna_dm_ref_pkg.sv tb/gokarna_dm_tb.sv
 power_run_full := +test=workload
 power_run_quarter := +test=quarter
 power_run_idle := +test=idle
@@ -232,10 +234,10 @@ power_run_idle := +test=idle
 
 # The routed netlists and their extraction are copied here first, because the layout can be redone while the
 # simulations run.
-$(POWER)/gokarna_dm.v: checks/write_netlist.tcl $(TOP)/final.odb
+$(POWER)/gokarna_dm.v: checks/write_netlist.tcl $(CHECK_TOP)/final.odb
 	mkdir -p $(@D)
-	$(call logged,BUILD_DIR=$(TOP) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(POWER)/write_top.log)
-	cp $(TOP)/final.spef $(POWER)/gokarna_dm.spef
+	$(call logged,BUILD_DIR=$(CHECK_TOP) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(POWER)/write_top.log)
+	cp $(CHECK_TOP)/final.spef $(POWER)/gokarna_dm.spef
 $(POWER)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 	mkdir -p $(@D)
 	$(call logged,BUILD_DIR=$(TILE) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(POWER)/write_tile.log)
@@ -243,10 +245,9 @@ $(POWER)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 $(POWER)/%.spef: $(POWER)/%.v ;
 
 # gate-level runs of the top's own testbench, each with its activity over the window that it prints
-$(POWER)/bench/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) sim/fakeregfile_128x64.sv \
-  tb/gokarna_dm_ref_pkg.sv tb/gokarna_dm_tb.sv
+$(POWER)/bench/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) sim/fakeregfile_128x64.sv $(BENCH)
 	mkdir -p $(@D)
-	$(call logged,$(power_activity) --bench tb/gokarna_dm_ref_pkg.sv tb/gokarna_dm_tb.sv --top gokarna_dm_tb \
+	$(call logged,$(power_activity) --bench $(BENCH) --top gokarna_dm_tb \
 	  --scope gokarna_dm_tb.dut $(foreach run,full quarter idle,--run "$(run)=$(power_run_$(run)) +period_ns=1") \
 	  --work $(@D),$(@D)/activity.log)
 	grep -E '^(power_activity|PASS)' $(@D)/activity.log
@@ -280,7 +281,7 @@ shift-power: $(POWER)/shift.rpt $(POWER)/full.rpt
 # the power scripts on bad inputs: a run that fails, a scope that matches no pin, a cut report
 power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	$(EXPECT) fail power-activity-bad-run $(POWER)/scripts/activity_bad_run.log 'run bad .* did not pass' \
-	  $(power_activity) --bench tb/gokarna_dm_ref_pkg.sv tb/gokarna_dm_tb.sv --top gokarna_dm_tb \
+	  $(power_activity) --bench $(BENCH) --top gokarna_dm_tb \
 	  --scope gokarna_dm_tb.dut --run "bad=+test=nosuch +period_ns=1" --work $(POWER)/scripts/activity_bad_run
 	$(EXPECT) fail power-bad-scope $(POWER)/scripts/power_bad_scope.log 'no pin took its activity' \
 	  env $(power_env) DM_MODE=func SAIF=$(POWER)/bench/idle.saif SAIF_SCOPE=gokarna_dm_tb POWER_RUN=idle \
@@ -302,16 +303,22 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
+	$(MAKE) eco
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
 
 # the release bars of both levels on the build that make signoff left, each run compared with runs/signoff.csv
 release:
 	$(MAKE) tile-signoff TILE_SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(TILE)/signoff-release
 	$(MAKE) top-signoff TOP_SIGNOFF_FLAGS=--release TOP_SIGNOFF_OUT=$(TOP)/signoff-release
+	$(MAKE) eco-release
 
 # Hand-off views of both levels: GDS, abstract, timing views at each corner, the routed netlist with its scan
 # flops and lockups, and the extraction and the constraints of each mode and corner as sign-off read them, which
-# only a whole sign-off run of make signoff leaves behind.
+# only a whole sign-off run of make signoff leaves behind. build/handoff holds release 1.1, with the ECO top,
+# and build/handoff-1.0 release 1.0; changed-from-1.0.txt lists the files of 1.1 that differ.
 HANDOFF := build/handoff
+HANDOFF_1V0 := build/handoff-1.0
 SIGNOFF_CORNERS := SS TT FF
 SIGNOFF_MODES := func shift
 handoff_signoff = $(foreach corner,$(SIGNOFF_CORNERS),$(1)/parasitics/$(corner).spef \
@@ -324,12 +331,21 @@ handoff_copy = mkdir -p $(2)/lib $(2)/spef $(2)/sdc; \
   done
 TILE_HANDOFF := $(TILE)/final.gds $(FLAT)/dm_tile.v views/dm_tile.lef sdc/dm_tile.sdc
 TOP_HANDOFF := $(TOP)/final.gds $(FLAT)/gokarna_dm.v $(TOP)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
-handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) views/dm_tile_SS.lib top-views $(call handoff_signoff,$(SIGNOFF_OUT)) \
-  $(call handoff_signoff,$(TOP_SIGNOFF_OUT))
-	rm -rf $(HANDOFF)
-	$(call handoff_copy,$(SIGNOFF_OUT),$(HANDOFF)/dm_tile,$(TILE_HANDOFF))
-	cp views/dm_tile_*.lib $(HANDOFF)/dm_tile/lib/
-	$(call handoff_copy,$(TOP_SIGNOFF_OUT),$(HANDOFF)/gokarna_dm,$(TOP_HANDOFF))
-	cp $(TOP)/views/gokarna_dm_*.lib $(HANDOFF)/gokarna_dm/lib/
+ECO_HANDOFF := $(ECO)/final.gds $(ECO)/netlist/gokarna_dm.v $(ECO)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
+handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-views eco-views \
+  $(call handoff_signoff,$(SIGNOFF_OUT)) $(call handoff_signoff,$(TOP_SIGNOFF_OUT)) $(call handoff_signoff,$(ECO_SIGNOFF_OUT))
+	rm -rf $(HANDOFF) $(HANDOFF_1V0)
+	$(call handoff_copy,$(SIGNOFF_OUT),$(HANDOFF_1V0)/dm_tile,$(TILE_HANDOFF))
+	cp views/dm_tile_*.lib $(HANDOFF_1V0)/dm_tile/lib/
+	$(call handoff_copy,$(TOP_SIGNOFF_OUT),$(HANDOFF_1V0)/gokarna_dm,$(TOP_HANDOFF))
+	cp $(TOP)/views/gokarna_dm_*.lib $(HANDOFF_1V0)/gokarna_dm/lib/
+	cd $(HANDOFF_1V0) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	mkdir -p $(HANDOFF)
+	cp -r $(HANDOFF_1V0)/dm_tile $(HANDOFF)/
+	$(call handoff_copy,$(ECO_SIGNOFF_OUT),$(HANDOFF)/gokarna_dm,$(ECO_HANDOFF))
+	cp $(ECO)/views/gokarna_dm_*.lib $(HANDOFF)/gokarna_dm/lib/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+	awk 'NR == FNR {old[$$2] = $$1; next} old[$$2] != $$1 {print $$2}' $(HANDOFF_1V0)/SHA256SUMS $(HANDOFF)/SHA256SUMS \
+	  > $(HANDOFF)/changed-from-1.0.txt
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files of release 1.1 in $(HANDOFF), \
+	  $$(wc -l < $(HANDOFF)/changed-from-1.0.txt) changed from release 1.0 ($(HANDOFF_1V0))"

@@ -40,6 +40,12 @@ report model
 step tile-function signoff run signoff/dm_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$logs/dm_tile-function" &
 step top-function signoff run signoff/gokarna_dm.toml --only lock,design,bench,coverage,mutants -j 3 --out "$logs/gokarna_dm-function" &
 
+# release 1.1: the ECO's patches still apply to the frozen sources, and its configuration's function checks
+# on the patched copy
+step eco-patches make eco-src
+report eco-patches
+step eco-function signoff run signoff/gokarna_dm_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm-eco-function" &
+
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off
 step tile-flow make ci-tile build/tile/place.odb
 report tile-flow
@@ -65,6 +71,7 @@ report check-scripts
 wait
 report tile-function
 report top-function
+report eco-function
 
 [ "${#missed[@]}" -eq 0 ] || echo "missed: ${missed[*]}"
 echo "$passed passed, $failed failed"

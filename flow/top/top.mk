@@ -9,6 +9,10 @@ TOP_NETLIST ?= $(TOP)/synth/gokarna_dm.v
 TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(TILE_VIEWS)/dm_tile.lef $(TILE_VIEWS)/dm_tile_SS.lib
 top_env = BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS) NETLIST=$(TOP_NETLIST) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
 
+# the top whose final layout the project's checks read: release 1.0's, or the ECO's (CHECK_TOP=build/eco)
+CHECK_TOP ?= $(TOP)
+check_env = BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TILE_VIEWS) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
+
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-stitch top-chains top-cts top-route top-final \
   top-signoff flat-timing ci-top check-floorplan clock-crossings port-timing
 
@@ -86,14 +90,14 @@ top-final: $(TOP)/final.gds $(TOP)/reports/final/timing.done doc/images/gokarna_
 ci-top: $(TOP)/global_place.odb
 
 # both levels on their routed DEFs; a chain that skips its lockup and a pin on the wrong edge must fail
-check-floorplan: $(TOP)/final.def $(TILE_FINAL).def flow/check_floorplan.py tests/checks/make_bad_floorplan.py
-	python3 flow/check_floorplan.py --top $(TOP)/final.def --tile $(TILE_FINAL).def --tile-lef $(TILE_VIEWS)/dm_tile.lef
-	python3 tests/checks/make_bad_floorplan.py $(TOP)/final.def $(TOP)/floorplan_bad
-	$(EXPECT) fail floorplan-lockup-bypass $(TOP)/floorplan_bad/lockup_bypass.log 'FAIL top chain [0-9]+: .*no lockup before' \
-	  python3 flow/check_floorplan.py --top $(TOP)/floorplan_bad/top_lockup_bypass.def --tile $(TILE_FINAL).def \
+check-floorplan: $(CHECK_TOP)/final.def $(TILE_FINAL).def flow/check_floorplan.py tests/checks/make_bad_floorplan.py
+	python3 flow/check_floorplan.py --top $(CHECK_TOP)/final.def --tile $(TILE_FINAL).def --tile-lef $(TILE_VIEWS)/dm_tile.lef
+	python3 tests/checks/make_bad_floorplan.py $(CHECK_TOP)/final.def $(CHECK_TOP)/floorplan_bad
+	$(EXPECT) fail floorplan-lockup-bypass $(CHECK_TOP)/floorplan_bad/lockup_bypass.log 'FAIL top chain [0-9]+: .*no lockup before' \
+	  python3 flow/check_floorplan.py --top $(CHECK_TOP)/floorplan_bad/top_lockup_bypass.def --tile $(TILE_FINAL).def \
 	  --tile-lef $(TILE_VIEWS)/dm_tile.lef
-	$(EXPECT) fail floorplan-pin-side $(TOP)/floorplan_bad/pin_side.log 'FAIL top pin sides: .*wrong: .*in_valid' \
-	  python3 flow/check_floorplan.py --top $(TOP)/floorplan_bad/top_pin_side.def --tile $(TILE_FINAL).def \
+	$(EXPECT) fail floorplan-pin-side $(CHECK_TOP)/floorplan_bad/pin_side.log 'FAIL top pin sides: .*wrong: .*in_valid' \
+	  python3 flow/check_floorplan.py --top $(CHECK_TOP)/floorplan_bad/top_pin_side.def --tile $(TILE_FINAL).def \
 	  --tile-lef $(TILE_VIEWS)/dm_tile.lef
 
 # the sixteen chains through the tiles' own
@@ -116,18 +120,18 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 
 # flat timing over the top and every tile from their routed netlists and extractions, a session for each mode and
 # corner; FLAT_SDC names another constraints file for a trial
-FLAT := $(TOP)/flat
+FLAT ?= $(TOP)/flat
 FLAT_SDC ?= sdc/gokarna_dm.sdc
-$(FLAT)/gokarna_dm.v: checks/write_netlist.tcl $(TOP)/final.odb
+$(FLAT)/gokarna_dm.v: checks/write_netlist.tcl $(CHECK_TOP)/final.odb
 	mkdir -p $(@D)
-	$(call logged,BUILD_DIR=$(TOP) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(FLAT)/write_top.log)
+	$(call logged,BUILD_DIR=$(CHECK_TOP) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(FLAT)/write_top.log)
 $(FLAT)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 	mkdir -p $(@D)
 	$(call logged,BUILD_DIR=build/tile STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(FLAT)/write_tile.log)
-flat-timing: checks/flat_timing.tcl $(FLAT)/gokarna_dm.v $(FLAT)/dm_tile.v $(TOP)/final.spef $(TILE_FINAL).spef
+flat-timing: checks/flat_timing.tcl $(FLAT)/gokarna_dm.v $(FLAT)/dm_tile.v $(CHECK_TOP)/final.spef $(TILE_FINAL).spef
 	status=0; for scene in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${scene%:*}; corner=$${scene#*:}; log=$(FLAT)/$${mode}_$$corner.log; \
-	  FLAT_DIR=$(FLAT) TOP_SPEF=$(TOP)/final.spef TILE_SPEF=$(TILE_FINAL).spef SDC_FILE=$(FLAT_SDC) \
+	  FLAT_DIR=$(FLAT) TOP_SPEF=$(CHECK_TOP)/final.spef TILE_SPEF=$(TILE_FINAL).spef SDC_FILE=$(FLAT_SDC) \
 	    DM_MODE=$$mode CORNER=$$corner $(LAYOUT) $< > $$log 2>&1 || status=1; \
 	  grep -E '^(FIGURE|PASS|FAIL)' $$log || { tail -n 5 $$log; status=1; }; \
 	done; exit $$status
@@ -142,9 +146,9 @@ top-views: $(TOP)/views/gokarna_dm.lef $(TOP)/views/gokarna_dm_SS.lib $(TOP)/vie
 
 # every path between clk and hclk in func mode at SS and FF is one of the written crossings, each corner in a
 # session of its own; the case without the lockup's bound must fail
-CROSSINGS := $(TOP)/crossings
-crossings_env = $(top_env) STAGE=final DM_MODE=func
-clock-crossings: checks/clock_crossings.tcl $(TOP)/final.odb $(TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
+CROSSINGS ?= $(TOP)/crossings
+crossings_env = $(check_env) STAGE=final DM_MODE=func
+clock-crossings: checks/clock_crossings.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
 	mkdir -p $(CROSSINGS)
 	status=0; for corner in SS FF; do \
 	  $(crossings_env) CORNER=$$corner $(LAYOUT) $< > $(CROSSINGS)/func_$$corner.log 2>&1 || status=1; \
@@ -156,10 +160,10 @@ clock-crossings: checks/clock_crossings.tcl $(TOP)/final.odb $(TOP)/final.spef s
 
 # insertion delay, skew and slack at the registers behind each port group, for the integration notes; a report,
 # each corner in a session of its own
-PORTS := $(TOP)/ports
-port-timing: checks/port_timing.tcl $(TOP)/final.odb $(TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
+PORTS ?= $(TOP)/ports
+port-timing: checks/port_timing.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
 	mkdir -p $(PORTS)
 	for corner in SS FF; do \
-	  $(top_env) STAGE=final CORNER=$$corner $(LAYOUT) $< > $(PORTS)/func_$$corner.log 2>&1 || { tail -n 5 $(PORTS)/func_$$corner.log; exit 1; }; \
+	  $(check_env) STAGE=final CORNER=$$corner $(LAYOUT) $< > $(PORTS)/func_$$corner.log 2>&1 || { tail -n 5 $(PORTS)/func_$$corner.log; exit 1; }; \
 	  grep -E '^(FIGURE|port timing)' $(PORTS)/func_$$corner.log; \
 	done

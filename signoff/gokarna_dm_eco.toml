@@ -1,0 +1,135 @@
+# Release 1.1: the functional ECO on the routed top of release 1.0 (make eco), judged against that top
+include = ["signoff/gokarna_dm.limits.toml", "signoff/gokarna_dm.power.toml"]
+name = "gokarna_dm-eco"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/gokarna_dm.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[frozen]
+start = "build/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+except = ["u_ahb.rstdet$_DFFE_PP_", "_2324_"]
+reason = "the ECO adds the RSTDET register, a new sink of the hclk tree, and removes the gate that drove hrdata[4] before the read of bit 4 was patched"
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the timing, drop and layer limits of release 1.0, kept by the ECO
+[[goal]]
+figure = "setup_slack_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "wire_length_M8_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_M9_um"
+max = 0
+
+# the bench allows twelve runs, which release 1.0 uses; the run of RSTDET's own cases stands beside them
+[[extra_bench]]
+top = "gokarna_dm_tb"
+files = ["build/eco/src/tb/gokarna_dm_ref_pkg.sv", "build/eco/src/tb/gokarna_dm_tb.sv"]
+plusargs = ["+test=rstdet"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/gokarna_dm.sdc"]
+vars = { DM_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/gokarna_dm.sdc"]
+vars = { DM_MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dm_tile"
+lef = "views/dm_tile.lef"
+gds = "build/tile/final.gds"
+lib = { SS = "views/dm_tile_SS.lib", TT = "views/dm_tile_TT.lib", FF = "views/dm_tile_FF.lib" }
+report = "build/tile/signoff-full/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, "chain*u_lockup.u_latch/D" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after the floorplan; the stitch feeds each lockup in front of a tile from the top's own chain instead of scan_in, and with scan_en low the lockups carry no functional data, so their D is held in the comparison"
+
+[[rebuilt]]
+committed = "views/dm_tile*"
+built = "build/tile/views/dm_tile*"
+
+[[allow]]
+what = "latch"
+names = ["*u_lockup*"]
+reason = "a lockup latch ends each scan segment on its launching clock"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_hclk_*"]
+reason = "the stitcher ends the hclk segment of a chain with a lockup latch on hclk before the chain goes on with clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave answers IDLE and BUSY alike and starts NONSEQ and SEQ transfers alike, so only htrans[1] is read"
+
+# resets, each released through its own dm_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled only by the first stage of the two-flop dm_sync in its own domain"
+
+# handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.req*", "u_link.crst_seen*"]
+to = ["u_feeder.u_req_sync.meta*", "u_feeder.u_seen_sync.meta*"]
+modes = ["func"]
+reason = "req and crst_seen are levels of the fabric, each taken into the compute domain by a dm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_feeder.ack*", "u_feeder.crst*"]
+to = ["u_link.u_ack_sync.meta*", "u_link.u_crst_sync.meta*"]
+modes = ["func"]
+reason = "ack and crst are levels of the compute domain, each taken into the fabric by a dm_sync"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.hold_*"]
+gated_by = ["u_feeder.u_req_sync.q*"]
+modes = ["func"]
+reason = "the holding register is written only while req is low and is copied once after the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_feeder.result_*"]
+gated_by = ["u_link.u_ack_sync.q*"]
+modes = ["func"]
+reason = "the result register is written before ack rises and is taken by the fabric after the synchronized ack"
