@@ -339,13 +339,13 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	cp views/dm_tile_*.lib $(HANDOFF_1V0)/dm_tile/lib/
 	$(call handoff_copy,$(TOP_SIGNOFF_OUT),$(HANDOFF_1V0)/gokarna_dm,$(TOP_HANDOFF))
 	cp $(TOP)/views/gokarna_dm_*.lib $(HANDOFF_1V0)/gokarna_dm/lib/
-	cd $(HANDOFF_1V0) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_1V0) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	mkdir -p $(HANDOFF)
 	cp -r $(HANDOFF_1V0)/dm_tile $(HANDOFF)/
 	$(call handoff_copy,$(ECO_SIGNOFF_OUT),$(HANDOFF)/gokarna_dm,$(ECO_HANDOFF))
 	cp $(ECO)/views/gokarna_dm_*.lib $(HANDOFF)/gokarna_dm/lib/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	awk 'NR == FNR {old[$$2] = $$1; next} old[$$2] != $$1 {print $$2}' $(HANDOFF_1V0)/SHA256SUMS $(HANDOFF)/SHA256SUMS \
 	  > $(HANDOFF)/changed-from-1.0.txt
-	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files of release 1.1 in $(HANDOFF), \
-	  $$(wc -l < $(HANDOFF)/changed-from-1.0.txt) changed from release 1.0 ($(HANDOFF_1V0))"
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files of release 1.1 in $(HANDOFF)," \
+	  "$$(wc -l < $(HANDOFF)/changed-from-1.0.txt) changed from release 1.0 ($(HANDOFF_1V0))"

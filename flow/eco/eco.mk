@@ -8,7 +8,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_BENCH := $(ECO_SRC)/tb/gokarna_dm_ref_pkg.sv $(ECO_SRC)/tb/gokarna_dm_tb.sv
 eco_env = BUILD_DIR=$(ECO) TILE_VIEWS=$(TILE_VIEWS) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
 
-.PHONY: eco eco-src eco-signoff eco-checks eco-chains eco-release eco-views
+.PHONY: eco eco-src eco-signoff eco-checks eco-chains eco-release eco-views eco-gates
 
 # the frozen rtl/ and tb/ with the patches applied; a patch that no longer applies stops here
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
@@ -97,3 +97,17 @@ eco-checks: $(ECO_SRC)/applied
 	$(MAKE) eco-chains
 	$(MAKE) check-floorplan clock-crossings port-timing flat-timing reset-x $(ECO_CHECKS)
 	$(MAKE) power-ratios shift-power $(ECO_CHECKS)
+	$(MAKE) eco-gates
+
+# The ECO's own run, an extra bench that sign-off simulates on the RTL only, on the routed netlists of the ECO
+# top and the tile, with the cell models of the power runs. On release 1.0's top it must fail.
+ECO_GATES := $(ECO)/gates
+eco-gates: tests/eco/gate_run.sh
+	test -s $(ECO)/power/bench/files.f
+	SIMULATE="$(SIMULATE_THREADED)" tests/eco/gate_run.sh $(ECO)/power/bench/files.f $(ECO_GATES)/rstdet.log \
+	  "ECO top and tile, routed" +test=rstdet +period_ns=1
+	sed 's#/$(ECO)/power/gokarna_dm.v$$#/$(POWER)/gokarna_dm.v#' $(ECO)/power/bench/files.f > $(ECO_GATES)/release_1v0.f
+	! cmp -s $(ECO)/power/bench/files.f $(ECO_GATES)/release_1v0.f
+	$(EXPECT) fail eco-gates-release-1.0 $(ECO_GATES)/release_1v0_check.log 'FAIL gate run.*release 1.0' \
+	  env SIMULATE="$(SIMULATE_THREADED)" tests/eco/gate_run.sh $(ECO_GATES)/release_1v0.f $(ECO_GATES)/release_1v0.log \
+	  "release 1.0 top and tile, routed" +test=rstdet +period_ns=1
