@@ -30,3 +30,21 @@ gokarna_dm,setup_slack_ns,0.099731
 gokarna_dm,synth_cells,1842
 gokarna_dm,timed_endpoints,4454
 gokarna_dm,wire_length_um,102881
+gokarna_dm-eco,bench_latency_cycles,49
+gokarna_dm-eco,bench_load_from_ns,221
+gokarna_dm-eco,bench_load_to_ns,3223
+gokarna_dm-eco,bench_throughput_pct,100
+gokarna_dm-eco,cell_area_um2,475.979
+gokarna_dm-eco,core_area_um2,62212
+gokarna_dm-eco,die_area_um2,62748.4
+gokarna_dm-eco,excepted_endpoints,562
+gokarna_dm-eco,exceptions,23
+gokarna_dm-eco,hold_slack_ns,0.011957
+gokarna_dm-eco,latency_spread_cycles,0
+gokarna_dm-eco,max_delays_ns,11
+gokarna_dm-eco,period_ns,1
+gokarna_dm-eco,power_mw,118.925
+gokarna_dm-eco,setup_slack_ns,0.099731
+gokarna_dm-eco,synth_cells,1851
+gokarna_dm-eco,timed_endpoints,4458
+gokarna_dm-eco,wire_length_um,102921
