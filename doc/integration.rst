@@ -9,6 +9,22 @@ specified in the interface document. Measured figures come from the clean
 ``make signoff`` run of ``runs/signoff-clean-1.rst`` (commit 5993004) unless
 they name another run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds RSTDET, a sticky compute-reset flag at bit 4 of ``STATUS``, as
+a functional ECO on the routed top of release 1.0 (``runs/eco-1.rst``). The
+ECO adds one scan flop and eight gates beside the AHB-Lite slave in the SRAM
+bay and removes one gate. The ports, pins, outline, power grid, clock tree
+cells, tiles and SRAMs are those of release 1.0, and no cell of release 1.0
+moved. The new flop is clocked from an existing leaf of the ``hclk`` tree and
+sits on chain 0 ahead of its ``hclk`` lockup, so chain 0 is one flop longer.
+The clock insertion delays and the power figures below hold for both releases,
+and the port slacks are given for each. The read of ``STATUS`` bit 4 passes
+one more gate, so the AHB-Lite outputs lost 39.8 ps of their setup slack.
+Integration that used release 1.0 needs the new GDS, netlist, extraction and
+timing views of the top; the tile's views did not change.
+
 Clocks
 ------
 
@@ -143,31 +159,42 @@ Ports and boundary timing
      - BUFx4 driver, 10 fF
 
 The budgets are met with these slacks on the routed block, setup at SS and
-hold at FF, each on the block's own extraction (``make port-timing``).
+hold at FF, each on the block's own extraction (``make port-timing``). The
+figures of release 1.1 come from the ECO top of ``runs/signoff-clean-2.rst``.
 
 .. list-table:: Port slack (ps)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 16 14 14 14 14
 
    * - port group
      - registers
-     - setup, SS
-     - hold, FF
+     - setup, SS (1.0)
+     - hold, FF (1.0)
+     - setup, SS (1.1)
+     - hold, FF (1.1)
    * - ``in_valid``, ``in_index``
      - 26
+     - +260.4
+     - +25.5
      - +260.4
      - +25.5
    * - ``out_*``
      - 37
      - +280.1
      - +85.6
+     - +280.1
+     - +85.6
    * - AHB-Lite inputs
-     - 36
+     - 36 (37 in 1.1)
      - +494.2
      - +12.4
+     - +494.4
+     - +12.2
    * - AHB-Lite outputs
      - 36
      - +282.5
+     - +60.9
+     - +242.7
      - +60.9
 
 The latency from ``in_valid`` to ``out_valid`` is 49 ``clk`` cycles for every
@@ -270,10 +297,13 @@ Scan
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with
 ``scan_en`` common to all of them. Shift runs at 100 MHz on both clocks with
 ``scan_en`` = 1. ``scan_en`` must be 0 in functional operation. Each chain
-holds half a tile and a share of the top's own 564 flops. The chains hold 2,100
-to 2,172 flops, within 3.4% of each other (``checks/chains.py``).
+holds half a tile and a share of the top's own flops, 564 in release 1.0 and 565
+in release 1.1. The chains hold 2,100 to 2,172 flops in release 1.0 and 2,100
+to 2,173 in release 1.1, within 3.4% and 3.5% of each other
+(``checks/chains.py``).
 
-Chain 0 starts with the top's 102 ``hclk`` flops, which end in a lockup latch
+Chain 0 starts with the top's ``hclk`` flops (102, or 103 with RSTDET in
+release 1.1), which end in a lockup latch
 on ``hclk``, and goes on with ``clk`` flops. Every other chain is on ``clk``
 from ``scan_in`` on. Each chain passes a lockup latch on ``clk`` in front of its
 tile chain, and the tile chain ends in the tile's own lockup on ``clk``, so
@@ -290,53 +320,70 @@ shift modes are timed.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels under ``build/handoff/``,
-one folder a level, from the build that ``make signoff`` leaves. It reads the
-extraction and the constraints from that run's whole sign-off, so it needs
-that run first. ``SHA256SUMS`` lists every file. Views of the top that rest on
-the SRAM's typical view (its Liberty views, and every SRAM path in them) are
-estimates, as `SRAM model`_ explains.
+``make handoff`` writes the views of release 1.1 under ``build/handoff/``, one
+folder a level, and those of release 1.0 under ``build/handoff-1.0/``, from the
+build that ``make signoff`` leaves. The top of release 1.1 is the ECO top, and
+its tile is the tile of release 1.0. It reads the extraction and the
+constraints from that run's whole sign-offs, so it needs that run first.
+``SHA256SUMS`` in each folder lists every file, and
+``build/handoff/changed-from-1.0.txt`` lists the files of release 1.1 that
+differ from release 1.0. Views of the top that rest on the SRAM's typical view
+(its Liberty views, and every SRAM path in them) are estimates, as
+`SRAM model`_ explains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 14 22
+   :widths: 28 28 12 20 12
 
    * - file (under ``build/handoff/LEVEL/``)
      - content
      - corner or mode
      - written by
+     - changed in 1.1
    * - ``final.gds``
      - merged layout, with the tiles' and the SRAMs' cells in the top's
      - all
-     - ``make tile-final``, ``make top-final``
+     - ``make tile-final``, ``make top-final``, ``make eco``
+     - top
    * - ``dm_tile.lef``, ``gokarna_dm.lef``
      - abstract: pins, supply pins, obstructions
      - all
-     - ``make tile-views``, ``make top-views``
+     - ``make tile-views``, ``make top-views``, ``make eco-views``
+     - no
    * - ``lib/LEVEL_SS.lib``, ``_TT``, ``_FF``
      - timing view, each written in a session of its own with one corner
        loaded and no port drivers
      - SS, TT, FF (func mode)
-     - ``make tile-views``, ``make top-views``
+     - ``make tile-views``, ``make top-views``, ``make eco-views``
+     - top
    * - ``dm_tile.v``, ``gokarna_dm.v``
      - routed netlist with the scan flops, lockups, clock trees and repair
        buffers
      - all
-     - ``make flat-timing`` (``checks/write_netlist.tcl``)
+     - ``make flat-timing`` (``checks/write_netlist.tcl``), ``make handoff``
+     - top
    * - ``spef/SS.spef``, ``TT``, ``FF``
      - extraction that sign-off read at each corner (one set of RC rules
        serves all three, so the files are equal)
      - SS, TT, FF
-     - ``make tile-signoff``, ``make top-signoff``
+     - ``make tile-signoff``, ``make top-signoff``, ``make eco-signoff``
+     - top
    * - ``sdc/func_SS.sdc`` to ``sdc/shift_FF.sdc``
      - constraints as sign-off applied them, with the port budgets resolved
        against that corner's clock arrival
      - func, shift at SS, TT, FF
-     - ``make tile-signoff``, ``make top-signoff``
+     - ``make tile-signoff``, ``make top-signoff``, ``make eco-signoff``
+     - no
    * - ``dm_tile.sdc``, ``gokarna_dm.sdc``
      - source constraints of both modes (``DM_MODE`` selects one)
      - func, shift
      - committed in ``sdc/``
+     - no
+
+The last column is ``changed-from-1.0.txt`` of the hand-off written from the
+build of ``runs/signoff-clean-2.rst``: eight files of the top differ (the GDS,
+the netlist, three Liberty views and three extractions), and every file of the
+tile and the top's abstract and constraints are equal.
 
 The tile's Liberty views and abstract are also committed in ``views/``, from
 which the top's flow reads them; ``make tile-handoff`` renews them, and the

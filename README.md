@@ -8,6 +8,8 @@ one candidate composition, and a selection tree in the top level (`gokarna_dm`)
 takes the valid candidate of least energy. The compositions come from a
 128-entry library held in two SRAMs as active and shadow copies, which software
 writes over AHB-Lite and swaps at a block boundary. The block is built on ASAP7.
+Release 1.1 adds a sticky compute-reset flag to the status register, made as a
+functional ECO on the routed top of release 1.0.
 
 ![gokarna_dm, routed](doc/images/gokarna_dm.png)
 
@@ -17,17 +19,20 @@ has the notes for chip integration.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit 5993004
-([runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)), in which both levels were rebuilt from RTL to GDS
-and signed off whole. Sign-off figures are those of `signoff run` at each level. The top's sign-off times
-the tiles by their Liberty views, and the flat timing script (`checks/flat_timing.tcl`) times the top and
-all eight tiles together.
+Every figure below comes from one `make signoff` run from a clean checkout of commit 1a16049
+([runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)), in which both levels of release 1.0 were rebuilt
+from RTL to GDS and signed off whole, and then the ECO of release 1.1 was made on that top and signed off.
+The figures are those of release 1.0, which equal those of the first clean run
+([runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)); release 1.1 differs only where
+[Release 1.1](#release-11) says. Sign-off figures are those of `signoff run` at each level. The top's
+sign-off times the tiles by their Liberty views, and the flat timing script (`checks/flat_timing.tcl`)
+times the top and all eight tiles together.
 
 | target | limit | measured |
 |---|---|---|
 | compute clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +46.2 ps, top +99.7 ps, flat +34.7 ps |
 | hold at FF | 8 ps uncertainty | tile +7.5 ps, top +12.0 ps, flat +8.0 ps |
-| fabric clock | 500 MHz, 60 ps setup uncertainty | met in the top's slack check |
+| fabric clock, top | 500 MHz, 60 ps setup uncertainty | setup +305.0 ps at SS, +607.2 ps at FF; hold +36.7 ps at SS, +12.0 ps at FF |
 | shift mode | 100 MHz, both clocks | setup tile +1857 ps, top +1699 ps; hold as in func mode |
 | latency, identical in every run | at most 52 cycles | 49 cycles, spread 0, in all 12 bench runs |
 | throughput | one block per cycle | 100% |
@@ -52,22 +57,52 @@ two SRAMs rather than in flops and the selection compares only eight candidates,
 cells are buffers on the spine. The locked cell limits (48,000 for the tile, 24,000 for the top) are
 ceilings at twice these estimates. No logic was added or removed to move a count.
 
+## Release 1.1
+
+Release 1.1 adds RSTDET at bit 4 of `STATUS`, a flag that a compute reset sets and that stays set until
+software writes 1 to it, so that software polling `STATUS` slowly still learns of a short compute reset
+([doc/interface.rst](doc/interface.rst), Sticky compute-reset flag). The frozen sources stay as they are;
+the change is two patches in `eco/`, applied to a copy under `build/eco/src`. `make eco` synthesizes the
+patched top, copies into the routed 1.0 top only the gates that it lacks (its cones cut at nets proved
+equal), places and routes them incrementally, and signs the result off as `gokarna_dm-eco`
+([signoff/gokarna_dm_eco.toml](signoff/gokarna_dm_eco.toml)) against the 1.0 top as its frozen start. The
+run record is [runs/eco-1.rst](runs/eco-1.rst).
+
+![the ECO's cells in the SRAM bay, outlined](doc/images/gokarna_dm_eco_patch.png)
+
+| ECO figure, from runs/signoff-clean-2.rst | goal | release 1.0 | release 1.1 |
+|---|---|---|---|
+| cells added, removed, resized, moved | at most 40 added, none moved | - | 9, 1, 0, 0 |
+| nets rerouted | - | - | 24 |
+| ports, pins, pin order, outline, clock tree, placement, M8-M9 | unchanged | - | unchanged (frozen, 10 of 10) |
+| worst setup at SS, func | at least 0 | +99.7 ps | +99.7 ps |
+| worst hold at FF, func | at least 0 | +11.96 ps | +11.96 ps |
+| fabric clock setup at SS, FF | at least 0 | +305.0, +607.2 ps | +266.4, +586.0 ps |
+| fabric clock hold at SS, FF | at least 0 | +36.7, +12.0 ps | +36.7, +12.0 ps |
+| static drop, top | at most 1.5% | 1.07% | 1.07% |
+| flat timing, setup and hold | at least 0 | +34.7, +8.0 ps | +34.7, +8.0 ps |
+| paths between the clocks | each under its bound | 62 | 62 |
+| scan chains | within 5% | 2100 to 2172 (3.43%) | 2100 to 2173 (3.48%) |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 28 and 20 | 100%, 28 and 20 |
+
 ## Status
 
-`SIGNOFF PASS dm_tile` and `SIGNOFF PASS gokarna_dm` come from the one clean `make signoff` run above, with
-the frozen outlines as goals, and every project script passed in it. signoff/pending is empty and there is
-no tb/pending. The RTL is frozen (commit 9679074 for the top, 70a8d67 for the tile) and has not changed
-since.
+`SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm` (release 1.0, unchanged) and `SIGNOFF PASS gokarna_dm-eco`
+(release 1.1) come from the one clean `make signoff` run above, and every project script passed in it, on
+both tops. signoff/pending is empty and there is no tb/pending. The RTL of release 1.0 is frozen (commit
+9679074 for the top, 70a8d67 for the tile) and has not changed since; release 1.1 changes it only through
+`eco/rtl.patch`.
 
 Open items and known weaknesses:
 
 - The SRAM has a typical Liberty view only, so its timing (10% derate) and its power (1.5 mW each) are
   estimates, and so are the top's Liberty views on every SRAM path. A real memory must be checked against
   these views.
-- Two mutants of the top survive: the staging clock gate of tile 3 with its clock inverted, and the staging
-  enable of tile 0 inverted in its hold path. Both load the same value into the active parameters at the
-  commit, because the feeder never loads and commits a tile at one edge, so no output of the top changes.
-  The tile's own testbench catches both. The bars are met (28 of 30 and 20 of 20).
+- Two mutants of the top survive, in both releases: the staging clock gate of tile 3 with its clock
+  inverted, and the staging enable of tile 0 inverted in its hold path. Both load the same value into the
+  active parameters at the commit, because the feeder never loads and commits a tile at one edge, so no
+  output of the top changes. The tile's own testbench catches both. The bars are met (28 of 30 and 20 of
+  20).
 - Sign-off's DRC reads a sample of windows (36 of the tile's 72, 130 of the top's 650). Markers of the rules
   that stock ASAP7 blocks also break are counted but not judged.
 - No ATPG pattern set is made. The chains are flushed in simulation (`checks/scan_flush.py`) and shift
@@ -76,8 +111,14 @@ Open items and known weaknesses:
   (`[[inserted]]` in signoff/gokarna_dm.toml), because the stitch feeds them from the top's own chain.
 - The commit sweep (`+test=creset_sweep`) runs with no cell delays, so each synchronizer takes exactly two
   edges, and it sweeps swap commits only, at one phase between the clocks.
-- A compute reset shorter than a few `hclk` cycles shows CRST = 1 in `STATUS` for only 4 or 5 reads, and
-  leaves no lasting flag unless a commit was pending.
+- In release 1.0 a compute reset shorter than a few `hclk` cycles shows CRST = 1 in `STATUS` for only 4 or
+  5 reads, and leaves no lasting flag unless a commit was pending. Release 1.1 adds RSTDET for this. RSTDET
+  still misses a compute reset whose CRST window lies wholly inside a fabric reset, since the fabric reset
+  clears it, so software commits again after every fabric reset.
+- The bench allows twelve runs, which release 1.0 uses, so RSTDET's own run (`+test=rstdet`) is an extra
+  bench of the ECO's configuration. Sign-off simulates it on the RTL only and does not count it at a
+  release. `make eco-gates` runs it on the routed netlists, without cell delays. The main runs check RSTDET
+  in every `STATUS` read, at RTL and on the netlists.
 - Tiles 6 and 7 are named `tile_6.u_tile_6` and `tile_7.u_tile_7`, because they sit in generate blocks
   that `CANDIDATES` switches.
 
@@ -85,35 +126,40 @@ Open items and known weaknesses:
 
 | version | commit | `make signoff` run | release bars | verdicts |
 |---|---|---|---|---|
-| 1.0 (tag `v1.0`) | 6b2e17d | [signoff-clean-1](runs/signoff-clean-1.rst), from a clean checkout of 5993004, 59 minutes | [release-1](runs/release-1.rst), `make release` on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, both also under `--release` |
+| 1.0 | 6b2e17d | [signoff-clean-1](runs/signoff-clean-1.rst), from a clean checkout of 5993004, 59 minutes | [release-1](runs/release-1.rst), `make release` on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, both also under `--release` |
+| 1.1 | 471af45 | [signoff-clean-2](runs/signoff-clean-2.rst), from a clean checkout of 1a16049, 59 minutes | [release-2](runs/release-2.rst), `make eco-release` on that build | `SIGNOFF PASS gokarna_dm-eco`, also under `--release`; `dm_tile` and `gokarna_dm` as for 1.0 |
 
-Commit 6b2e17d holds the sources of the clean run with the figures that it recorded. The commits after it
-change documents and run records only.
+Each release is named by its commit on main. Commit 6b2e17d holds the sources of the first clean run with
+the figures that it recorded, and commit 471af45 those of the second with the ECO's recorded figures.
+The commits after each change documents and run records only.
 
 ## Hand-off views
 
-`make handoff` writes, for each level under `build/handoff/`, the GDS, the LEF abstract, Liberty views at
-SS, TT and FF (each written in a session of its own with no port drivers), the routed netlist with its scan
-flops and lockups, and the SPEF and the effective SDC of each mode and corner that sign-off read. The table
-of files is in [doc/integration.rst](doc/integration.rst). The tile's abstract and Liberty views are also
-committed in `views/`, from which the top's flow reads them.
+`make handoff` writes release 1.1 under `build/handoff/` and release 1.0 under `build/handoff-1.0/`: for
+each level the GDS, the LEF abstract, Liberty views at SS, TT and FF (each written in a session of its own
+with no port drivers), the routed netlist with its scan flops and lockups, and the SPEF and the effective
+SDC of each mode and corner that sign-off read. `build/handoff/changed-from-1.0.txt` lists the files that
+release 1.1 changed: the top's GDS, netlist, three Liberty views and three extractions. The table of files
+is in [doc/integration.rst](doc/integration.rst). The tile's abstract and Liberty views are also committed
+in `views/`, from which the top's flow reads them.
 
 ## Building
 
 The flow needs the machine's sign-off command (`signoff`), the team's synthesis,
 layout, simulation and equivalence tools (versions and the step each runs are in
-[tools/README.rst](tools/README.rst)), OpenROAD, KLayout, Verilator, and Python 3
-with NumPy and pytest. The PDK is ASAP7 as the OpenROAD flow scripts install it
-(`$FLOW_HOME/platforms/asap7`).
+[tools/README.rst](tools/README.rst)), OpenROAD, KLayout, Verilator, the Z3 solver
+(for the ECO's cut points), and Python 3 with NumPy and pytest. The PDK is ASAP7 as
+the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts |
-| `make signoff` | every level from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts (about an hour on 8 threads) |
-| `make release` | the release bars of both levels on the build that `make signoff` left |
-| `make handoff` | the hand-off views of both levels under `build/handoff/` |
-| `make tile-final`, `make top-final` | one level from RTL to GDS |
-| `make tile-signoff`, `make top-signoff` | the whole sign-off of one level |
+| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts |
+| `make signoff` | every level from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts, then the ECO of release 1.1 with its whole sign-off and the scripts on its layout (59 minutes on 8 threads in runs/signoff-clean-2.rst) |
+| `make release` | the release bars of both levels and of the ECO on the build that `make signoff` left |
+| `make handoff` | the hand-off views of both releases under `build/handoff/` and `build/handoff-1.0/` |
+| `make tile-final`, `make top-final`, `make eco` | one level from RTL to GDS, or the ECO on the routed top |
+| `make tile-signoff`, `make top-signoff`, `make eco-signoff` | the whole sign-off of one level or of the ECO |
+| `make eco-checks`, `make eco-gates` | the project's scripts on the ECO layout, and the ECO's own run on its routed netlists |
 
 Results are written under `build/`, which may be a link to a cache folder. Run
 records are in [runs/](runs/README.rst).
