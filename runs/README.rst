@@ -179,13 +179,13 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - 0
      - 3446.7, 475.1, 476.0 (own cells)
    * - ``release-2``
-     - release bars of the ECO top, PASS
-     - +99.7
+     - release bars of the tile, the top and the ECO top, PASS
+     - +46.2, +99.7, +99.7
      - 0
-     - +12.0
+     - +7.5, +12.0, +12.0
      - -
      - 0
-     - 476.0 (own cells)
+     - 3446.7, 475.1, 476.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

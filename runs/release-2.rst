@@ -22,9 +22,18 @@ Verdict
 the timing, drop and layer limits of release 1.0) and its ``[frozen]`` table passed. signoff/pending is
 empty and the project has no tb/pending.
 
-The tile and the top of release 1.0 were not run under ``--release`` on this build. Their sources and
-figures are those of ``runs/release-1.rst``, and the clean run's ``record`` checks compared both with
-``runs/signoff.csv`` and passed.
+The tile and the top of release 1.0 were then run under ``--release`` on the same build, with the sources at
+commit b20f815, which adds run records and documents only (``make tile-signoff TILE_SIGNOFF_FLAGS=--release``
+and ``make top-signoff TOP_SIGNOFF_FLAGS=--release``, each with its own output folder). Both passed, the tile
+in 14 minutes with 4 threads (03:39:49 to 03:54:22, beside a CI trial) and the top in 14 minutes with 8
+(03:54:28 to 04:08:42):
+
+::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS gokarna_dm: 31 passed; not applicable: frozen, antenna, faults
 
 Figures
 -------

@@ -127,7 +127,7 @@ Open items and known weaknesses:
 | version | commit | `make signoff` run | release bars | verdicts |
 |---|---|---|---|---|
 | 1.0 | 6b2e17d | [signoff-clean-1](runs/signoff-clean-1.rst), from a clean checkout of 5993004, 59 minutes | [release-1](runs/release-1.rst), `make release` on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, both also under `--release` |
-| 1.1 | 471af45 | [signoff-clean-2](runs/signoff-clean-2.rst), from a clean checkout of 1a16049, 59 minutes | [release-2](runs/release-2.rst), `make eco-release` on that build | `SIGNOFF PASS gokarna_dm-eco`, also under `--release`; `dm_tile` and `gokarna_dm` as for 1.0 |
+| 1.1 | 471af45 | [signoff-clean-2](runs/signoff-clean-2.rst), from a clean checkout of 1a16049, 59 minutes | [release-2](runs/release-2.rst), the release bars of all three on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, all also under `--release` |
 
 Each release is named by its commit on main. Commit 6b2e17d holds the sources of the first clean run with
 the figures that it recorded, and commit 471af45 those of the second with the ECO's recorded figures.
