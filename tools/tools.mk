@@ -17,6 +17,10 @@ IR_DROP = openroad -threads $(THREADS) -no_splash -exit
 # simulation: $(SIMULATE) -f FILES.f --top TB --seed N
 SIMULATE = poppy sim
 
+# runs side by side, each on one thread, with the design built once into DIR and reused by later runs of the
+# same sources: $(call SIMULATE_CACHED,DIR) -f FILES.f --top TB --seed N
+SIMULATE_CACHED = poppy sim --threads 1 --build-threads 1 --cache $(1)
+
 # gate-level runs on several threads: $(SIMULATE_THREADED) -f FILES.f --top TB --seed N
 SIMULATE_THREADED = poppy sim --threads $(THREADS)
 
