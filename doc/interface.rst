@@ -674,10 +674,29 @@ With the counting above on ``clk``:
   ``out_none`` = 1 until the next commit.
 * ``NOVALID`` is cleared. Results discarded by the reset are not counted.
 
-The fabric sees the compute reset as CRST = 1. CRST rises a few ``hclk``
-cycles after the compute logic enters reset and falls a few cycles after it
-leaves reset, once the two domains have exchanged the reset handshake. While
-CRST = 1:
+The fabric sees the compute reset as CRST = 1. The compute domain raises its
+reset level at ``clk`` edge a + 2 and passes it to the fabric through a
+two-flop synchronizer on ``hclk``. It lowers the level only after the fabric's
+view of it has come back through a two-flop synchronizer on ``clk``. The two
+clocks need not have any ratio or phase between them, so these steps are
+counted in edges of the clock that receives each one:
+
+* Call the ``hclk`` edges after ``clk`` edge a + 2 h1, h2, h3 and so on. The
+  fabric acts on the reset from h2, and ``STATUS`` shows CRST = 1 from h3, so
+  the first read that returns CRST = 1 completes at h4. If the fabric logic is
+  in reset at h3, CRST rises at its first running edge instead.
+* The compute domain lowers its level at the later of ``clk`` edge a + k + 2
+  and the 3rd ``clk`` edge after the ``hclk`` edge from which ``STATUS`` shows
+  CRST = 1.
+* Call the ``hclk`` edges after that ``clk`` edge g1, g2 and so on. From g3 the
+  fabric no longer acts on the reset and ``STATUS`` shows CRST = 0, so the first
+  read that returns CRST = 0 completes at g4.
+
+These counts are exact in simulation. An edge of the receiving clock at the same
+instant as the edge that launched the level does not count. In silicon each
+synchronizer can take one edge more, and edges of the two clocks that fall
+within a flip-flop's setup and hold window of each other can give either count.
+While CRST = 1:
 
 * A pending commit is aborted. PENDING clears, ABORTED is set and COPY keeps
   its value.

@@ -16,8 +16,8 @@ The patch
 
 The frozen ``rtl/`` and ``tb/`` stay as they are. ``eco/rtl.patch`` adds the register to ``dm_ahb`` (set by
 the compute reset as the fabric sees it or is about to see it, which wins over the clear, and cleared by a
-``STATUS`` write with bit 4 set) and puts it on bit 4 of the read multiplexer. ``eco/bench.patch``, written
-by an engineer who did not write the RTL, models RSTDET in every ``STATUS`` read of every run, clears it as
+``STATUS`` write with bit 4 set) and puts it on bit 4 of the read multiplexer. ``eco/bench.patch`` models
+RSTDET from the rules of the interface document in every ``STATUS`` read of every run, clears it as
 the software sequence does in ``creset``, ``creset_sweep``, ``powerup`` and at every bring-up, and adds the
 run ``+test=rstdet``: a minimum compute reset under slow polling and the recovery, the clear swept over
 every edge around CRST's rise and fall for two pulse lengths and two phases, fabric resets alone and during

@@ -45,12 +45,6 @@ max = 0
 figure = "wire_length_M9_um"
 max = 0
 
-# the bench allows twelve runs, which release 1.0 uses; the run of RSTDET's own cases stands beside them
-[[extra_bench]]
-top = "gokarna_dm_tb"
-files = ["build/eco/src/tb/gokarna_dm_ref_pkg.sv", "build/eco/src/tb/gokarna_dm_tb.sv"]
-plusargs = ["+test=rstdet"]
-
 [[mode]]
 name = "func"
 sdc = ["sdc/gokarna_dm.sdc"]

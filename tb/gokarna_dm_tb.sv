@@ -54,6 +54,17 @@ module gokarna_dm_tb;
   localparam int SCAN_WINDOW = 192;
   localparam int SCAN_CYCLES = SCAN_DEPTH + SCAN_WINDOW;
 
+  // bound of a run in cycles of each clock, whatever their ratio
+  localparam int WATCHDOG_CLK = 30000;
+  localparam int WATCHDOG_HCLK = 15000;
+
+  // edges of the two clocks closer than this (in ps) can count either way at a synchronizer, so the
+  // crossing model follows both counts until a read tells them apart.
+  localparam longint COINCIDENT = 3;
+  localparam int TIMELINES = 16;
+  localparam int HISTORY = 128;
+  localparam int EDGE_TIMES = 1024;
+
   // ports
   logic clk;
   logic rst_n;
@@ -113,7 +124,9 @@ module gokarna_dm_tb;
   // run control
   string test_name;
   real period_ns;
+  real hclk_period_ns;
   real clk_half;
+  real hclk_half;
   real hclk_offset;
   bit shift_clocks;
   int errors;
@@ -139,12 +152,15 @@ module gokarna_dm_tb;
   logic [3:0] set_model;
   logic [CANDIDATES-1:0] enable_model;
   bit swap_model;
-  int crst_model;
   int aborted_model;
   int synced_model;
   bit fabric_copy;
   bit previous_copy;
   bit commit_in_flight;
+  longint commit_edge;
+  bit abort_erased;
+  bit outcome_unreported;
+  bit outcome_aborted;
   bit compute_known;
   bit compute_copy;
   bit resolve_on_sync;
@@ -158,13 +174,27 @@ module gokarna_dm_tb;
   int deferred_half [$];
   logic [31:0] deferred_data [$];
 
-  // no-valid count bounds
-  longint novalid_low;
-  longint novalid_high;
-  longint novalid_read_floor;
+  // no-valid results by the clk edge (ps) that sampled them, and the window of the last clear, in hclk
+  // edges for a bus clear and in ps for a compute reset
+  longint none_times [$];
+  bit none_pending;
+  bit clear_by_bus;
+  longint clear_from;
+  longint clear_to;
+  int compute_clears;
+  bit read_clear_by_bus;
+  longint read_clear_from;
+  longint read_clear_to;
+  int read_clears;
+  longint novalid_first_edge;
+  longint novalid_last_edge;
   bit novalid_check_due;
   logic [31:0] novalid_read_value;
-  bit novalid_clear_due;
+
+  // version windows by the time (ps) from which an accepted index may use them
+  longint window_from [$];
+  int window_low [$];
+  int window_high [$];
 
   // scoreboard
   bit slot_used [SLOTS];
@@ -226,6 +256,31 @@ module gokarna_dm_tb;
   int captured_first;
   int address_phases;
   logic edge_hresetn;
+
+  // compute reset level and its synchronizers in both directions, as a set of timelines
+  typedef struct packed {
+    bit level;
+    longint level_time;
+    bit level_meta;
+    bit level_sync;
+    bit crst;
+    longint crst_time;
+    bit crst_meta;
+    bit crst_sync;
+    bit [HISTORY-1:0] crst_cycles;
+    bit [HISTORY-1:0] acting;
+    longint rise_edge;
+  } crossing_t;
+
+  crossing_t timelines [$];
+  bit [1:0] rst_samples;
+  bit [1:0] hresetn_samples;
+  bit fabric_in_reset;
+  longint clk_ps;
+  longint hclk_ps;
+  longint hclk_period_ps;
+  longint hclk_times [EDGE_TIMES];
+  longint data_first_edge;
 
   // scan shift
   logic [SCAN_CHAINS-1:0] scan_driven [SCAN_CYCLES];
@@ -291,6 +346,29 @@ module gokarna_dm_tb;
     version_enable[version] = '0;
     current_low = version;
     current_high = version;
+    window_change(clk_ps);
+  endfunction
+
+  function automatic void window_change(input longint from_time);
+    window_from.push_back(from_time);
+    window_low.push_back(current_low);
+    window_high.push_back(current_high);
+  endfunction
+
+  // versions that an index accepted at edge_time may use
+  function automatic void window_at(input longint edge_time, output int low, output int high);
+    int found;
+    found = 0;
+    for (int i = window_from.size() - 1; i > 0 && found == 0; i--)
+      if (window_from[i] < edge_time)
+        found = i;
+    repeat (found) begin
+      void'(window_from.pop_front());
+      void'(window_low.pop_front());
+      void'(window_high.pop_front());
+    end
+    low = window_low[0];
+    high = window_high[0];
   endfunction
 
   // index stimulus near the sequence counts in force
@@ -363,8 +441,10 @@ module gokarna_dm_tb;
       rst_high_edges = 0;
       rst_low_edges++;
       if (rst_low_edges >= RESET_EDGE) begin
-        novalid_low = 0;
-        novalid_high = 0;
+        clear_by_bus = 0;
+        clear_from = clk_ps + 1;
+        clear_to = clk_ps;
+        compute_clears++;
       end
     end
 
@@ -377,8 +457,7 @@ module gokarna_dm_tb;
       slot_used[slot] = 1;
       slot_edge[slot] = edge_number + LATENCY - 1;
       slot_index[slot] = index;
-      slot_low[slot] = current_low;
-      slot_high[slot] = current_high;
+      window_at(clk_ps, slot_low[slot], slot_high[slot]);
       accept_queue.push_back(edge_number);
       accepted_blocks++;
       last_accept_edge = edge_number;
@@ -407,8 +486,7 @@ module gokarna_dm_tb;
       result_count++;
       if (out_none) begin
         none_count++;
-        novalid_low++;
-        novalid_high++;
+        none_pending = 1;
       end
       if (accept_queue.size() > 0) begin
         longint latency;
@@ -460,6 +538,245 @@ module gokarna_dm_tb;
     end
   endtask
 
+  // compute reset crossing, counted in edges of the receiving clock
+  function automatic longint picoseconds();
+    real now;
+    // taken apart first, because one simulator rounds $realtime to the time unit inside an expression
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint hclk_edge_ps(input longint edge_number);
+    if (hclk_edge - edge_number >= EDGE_TIMES || edge_number > hclk_edge) begin
+      fail($sformatf("time of hclk edge %0d asked at hclk edge %0d", edge_number, hclk_edge));
+      return hclk_ps;
+    end
+    return hclk_times[edge_number % EDGE_TIMES];
+  endfunction
+
+  function automatic void keep_timelines(input crossing_t candidates [$]);
+    timelines = {};
+    foreach (candidates[i]) begin
+      bit known;
+      known = 0;
+      foreach (timelines[j])
+        if (timelines[j] == candidates[i])
+          known = 1;
+      if (!known)
+        timelines.push_back(candidates[i]);
+    end
+    if (timelines.size() > TIMELINES) begin
+      fail($sformatf("%0d timelines of the compute reset crossing", timelines.size()));
+      while (timelines.size() > TIMELINES)
+        void'(timelines.pop_back());
+    end
+  endfunction
+
+  // the compute domain raises its level at every edge in reset and lowers it once CRST has come back
+  // through two flops. An hclk edge within COINCIDENT of this one may count either way.
+  function automatic void crossing_clk_edge();
+    crossing_t next [$];
+    longint now;
+    bit in_reset;
+    now = picoseconds();
+    in_reset = !rst_samples[1];
+    rst_samples = {rst_samples[0], rst_n};
+    foreach (timelines[i]) begin
+      crossing_t line;
+      crossing_t variants [$];
+      crossing_t other;
+      bit level;
+      bit changed;
+      int count;
+      line = timelines[i];
+      level = in_reset || (line.level && !line.crst_sync);
+      changed = level != line.level;
+      line.crst_sync = line.crst_meta;
+      line.crst_meta = line.crst;
+      if (changed) begin
+        line.level = level;
+        line.level_time = now;
+      end
+      variants.push_back(line);
+      if (now - line.crst_time <= COINCIDENT) begin
+        other = line;
+        other.crst_meta = !line.crst;
+        variants.push_back(other);
+      end
+      count = variants.size();
+      if (changed && now - hclk_ps <= COINCIDENT)
+        for (int v = 0; v < count; v++) begin
+          other = variants[v];
+          other.level_meta = level;
+          variants.push_back(other);
+        end
+      foreach (variants[v])
+        next.push_back(variants[v]);
+    end
+    keep_timelines(next);
+    clk_ps = now;
+    if (none_pending)
+      none_times.push_back(now);
+    none_pending = 0;
+  endfunction
+
+  // CRST follows the level two hclk edges later and reads 0 while the fabric is in reset. The fabric acts
+  // on the reset while either flop of its synchronizer, or CRST, is 1.
+  function automatic void crossing_hclk_edge();
+    crossing_t next [$];
+    longint now;
+    bit in_reset;
+    bit cycle_in_reset;
+    bit first_running;
+    int acted;
+    now = picoseconds();
+    in_reset = !hresetn_samples[1];
+    cycle_in_reset = !hresetn_samples[0];
+    hresetn_samples = {hresetn_samples[0], hresetn};
+    first_running = fabric_in_reset && !in_reset;
+    fabric_in_reset = in_reset;
+    acted = -2;
+    foreach (timelines[i]) begin
+      crossing_t line;
+      crossing_t variants [$];
+      crossing_t other;
+      bit crst;
+      int count;
+      line = timelines[i];
+      if (acted == -2)
+        acted = line.level_sync;
+      else if (acted != int'(line.level_sync))
+        acted = UNKNOWN;
+      crst = !in_reset && line.level_sync;
+      line.level_sync = line.level_meta;
+      line.level_meta = line.level;
+      if (crst != line.crst) begin
+        if (crst)
+          line.rise_edge = hclk_edge;
+        line.crst = crst;
+        line.crst_time = now;
+      end
+      line.crst_cycles = {line.crst_cycles[HISTORY-2:0], crst};
+      line.acting = {line.acting[HISTORY-2:0], !cycle_in_reset && (line.level_sync || crst)};
+      variants.push_back(line);
+      if (line.crst_time == now && now - clk_ps <= COINCIDENT) begin
+        other = line;
+        other.crst_meta = crst;
+        variants.push_back(other);
+      end
+      count = variants.size();
+      if (now - line.level_time <= COINCIDENT)
+        for (int v = 0; v < count; v++) begin
+          other = variants[v];
+          other.level_meta = !line.level;
+          variants.push_back(other);
+        end
+      foreach (variants[v])
+        next.push_back(variants[v]);
+    end
+    keep_timelines(next);
+
+    // CRST = 1 as the fabric leaves reset ends the read-back at once, with no copy known
+    if (first_running && acted == 1 && synced_model == UNKNOWN) begin
+      synced_model = 1;
+      fabric_copy = 0;
+    end
+    if (hclk_ps > 0)
+      hclk_period_ps = now - hclk_ps;
+    hclk_ps = now;
+    hclk_times[hclk_edge % EDGE_TIMES] = now;
+  endfunction
+
+  function automatic int compute_level();
+    int value;
+    value = -2;
+    foreach (timelines[i])
+      if (value == -2)
+        value = timelines[i].level;
+      else if (value != int'(timelines[i].level))
+        value = UNKNOWN;
+    return value;
+  endfunction
+
+  // CRST in the cycle after hclk edge edge_number, UNKNOWN where the timelines differ
+  function automatic int crst_in_cycle(input longint edge_number);
+    int value;
+    value = -2;
+    if (hclk_edge - edge_number >= HISTORY || edge_number > hclk_edge) begin
+      fail($sformatf("CRST of hclk edge %0d asked at hclk edge %0d", edge_number, hclk_edge));
+      return UNKNOWN;
+    end
+    foreach (timelines[i])
+      if (value == -2)
+        value = timelines[i].crst_cycles[hclk_edge - edge_number];
+      else if (value != int'(timelines[i].crst_cycles[hclk_edge - edge_number]))
+        value = UNKNOWN;
+    return value;
+  endfunction
+
+  // 1 once CRST has risen after the CTRL write of the commit in flight in every timeline, UNKNOWN where
+  // they differ
+  function automatic int commit_settled();
+    int value;
+    value = -2;
+    foreach (timelines[i])
+      if (value == -2)
+        value = timelines[i].rise_edge > commit_edge;
+      else if (value != int'(timelines[i].rise_edge > commit_edge))
+        value = UNKNOWN;
+    return value;
+  endfunction
+
+  // keep the timelines that give this STATUS read
+  function automatic void status_timelines(input logic [31:0] data);
+    crossing_t kept [$];
+    foreach (timelines[i])
+      if (timelines[i].crst == data[0])
+        kept.push_back(timelines[i]);
+    if (kept.size() == 0)
+      fail($sformatf("STATUS read %h after hclk edge %0d, the compute reset crossing gives CRST %0d", data,
+                     hclk_edge, timelines[0].crst));
+    else
+      timelines = kept;
+  endfunction
+
+  // an access that needs the compute domain gets ERROR from the first cycle of its data phase in which the
+  // fabric acts on the compute reset, and OKAY only when the fabric never acted in its data phase.
+  function automatic void response_timelines(input ahb_op_t op, input bit error, input int waits);
+    crossing_t kept [$];
+    longint first;
+    longint last;
+    int acting_from;
+    first = hclk_edge - waits - (error ? 1 : 0);
+    last = hclk_edge - (error ? 1 : 0);
+    if (hclk_edge - first >= HISTORY) begin
+      fail($sformatf("%s of %h took %0d wait states, more than the crossing model keeps", op.write ? "write" :
+                     "read", op.address, waits));
+      return;
+    end
+    foreach (timelines[i]) begin
+      bit match;
+      match = timelines[i].acting[hclk_edge - last] == error;
+      for (longint cycle = first; cycle < last; cycle++)
+        if (timelines[i].acting[hclk_edge - cycle])
+          match = 0;
+      if (match)
+        kept.push_back(timelines[i]);
+    end
+    if (kept.size() > 0) begin
+      timelines = kept;
+      return;
+    end
+    acting_from = -1;
+    for (longint cycle = last; cycle >= first; cycle--)
+      if (timelines[0].acting[hclk_edge - cycle])
+        acting_from = int'(cycle - first);
+    fail($sformatf("%s of %h got %s after %0d wait states, the fabric acts on the compute reset %s",
+                   op.write ? "write" : "read", op.address, error ? "ERROR" : "OKAY", waits,
+                   acting_from < 0 ? "in no cycle of its data phase" :
+                   $sformatf("from cycle %0d of its data phase", acting_from)));
+  endfunction
+
   // fabric reset tracking and idle bus checks
   task automatic fabric_side();
     forever begin
@@ -472,7 +789,7 @@ module gokarna_dm_tb;
         fabric_low_edges++;
         fabric_high_edges = 0;
       end
-      #(0.75 * period_ns);
+      #(0.375 * hclk_period_ns);
       if (!ahb_check_on)
         continue;
       if (!edge_hresetn && fabric_low_edges < 3)
@@ -511,11 +828,12 @@ module gokarna_dm_tb;
            op.address == NOVALID_ADDR;
   endfunction
 
+  // the crossing model decides the response of an access that needs the compute domain
   function automatic int model_response(input ahb_op_t op);
     if (decode_error(op))
       return ERROR;
     if (needs_compute(op))
-      return crst_model == UNKNOWN ? EITHER : crst_model;
+      return EITHER;
     return OKAY;
   endfunction
 
@@ -556,14 +874,34 @@ module gokarna_dm_tb;
     end
   endfunction
 
+  // PENDING = 0 before CRST rises shows a completed commit, and after it either outcome
   function automatic void commit_done();
-    if (!commit_in_flight || crst_model != 0)
+    if (!commit_in_flight || commit_settled() != 0)
       return;
     commit_in_flight = 0;
     current_low = current_high;
+    window_change(hclk_ps);
     compute_known = 1;
     compute_copy = fabric_copy;
     commits_done++;
+  endfunction
+
+  // the first STATUS read after CRST rose tells a completed commit from an aborted one, by COPY after a
+  // swap and by ABORTED after a reload.
+  function automatic void settle_commit(input logic [31:0] status);
+    bit aborted;
+    aborted = swap_model ? status[2] == previous_copy : status[1];
+    if (aborted)
+      fabric_copy = previous_copy;
+    commit_in_flight = 0;
+    if (abort_erased)
+      aborted_model = 0;
+    else if (aborted)
+      aborted_model = 1;
+    abort_erased = 0;
+    apply_deferred();
+    outcome_unreported = 1;
+    outcome_aborted = aborted;
   endfunction
 
   function automatic void sync_done();
@@ -573,6 +911,7 @@ module gokarna_dm_tb;
     if (resolve_on_sync) begin
       resolve_on_sync = 0;
       current_low = current_high;
+      window_change(hclk_ps);
     end
   endfunction
 
@@ -602,13 +941,21 @@ module gokarna_dm_tb;
         fabric_copy = fabric_copy ^ op.data[0];
         version = new_version(fabric_copy, set_model, enable_model);
         current_high = version;
+        window_change(hclk_ps + hclk_period_ps);
         commit_in_flight = 1;
-        // a compute reset may be under way without the fabric having seen it yet
-        if (crst_model == UNKNOWN)
-          aborted_model = UNKNOWN;
+        commit_edge = hclk_edge + 1;
       end
-      STATUS_ADDR: if (op.data[1] && aborted_model != UNKNOWN) aborted_model = 0;
-      NOVALID_ADDR: novalid_clear_due = 1;
+      STATUS_ADDR: if (op.data[1]) begin
+        // a clear after the abort leaves the outcome to COPY
+        if (commit_in_flight && commit_settled() != 0)
+          abort_erased = 1;
+        aborted_model = 0;
+      end
+      NOVALID_ADDR: begin
+        clear_by_bus = 1;
+        clear_from = data_first_edge;
+        clear_to = hclk_edge + 1;
+      end
       default: ;
     endcase
   endfunction
@@ -632,15 +979,20 @@ module gokarna_dm_tb;
         CAND_EN_ADDR: expected = 32'(enable_model);
         CTRL_ADDR: begin
           expected = {30'd0, commit_in_flight, swap_model};
-          if (commit_in_flight)
+          if (commit_in_flight && commit_settled() == 1)
+            expected[1] = 0;
+          else if (commit_in_flight)
             mask = ~PENDING;
         end
         STATUS_ADDR: begin
-          expected = {28'd0, synced_model == 1, fabric_copy, aborted_model == 1, crst_model == 1};
-          if (crst_model == UNKNOWN)
-            mask &= ~CRST;
-          if (aborted_model == UNKNOWN)
-            mask &= ~ABORTED;
+          int settled;
+          status_timelines(data);
+          settled = commit_in_flight ? commit_settled() : 0;
+          if (settled == 1)
+            settle_commit(data);
+          expected = {28'd0, synced_model == 1, fabric_copy, aborted_model == 1, timelines[0].crst};
+          if (settled == UNKNOWN)
+            mask &= ~(ABORTED | COPY);
           if (synced_model == UNKNOWN)
             mask &= ~(SYNCED | COPY);
           if (commit_in_flight)
@@ -649,6 +1001,8 @@ module gokarna_dm_tb;
         NOVALID_ADDR: begin
           novalid_check_due = 1;
           novalid_read_value = data;
+          novalid_first_edge = data_first_edge;
+          novalid_last_edge = hclk_edge + 1;
           mask = '0;
         end
         default: mask = '0;
@@ -673,6 +1027,9 @@ module gokarna_dm_tb;
     if (expected != EITHER && int'(error) != expected)
       fail($sformatf("%s of %h (size %0d) got %s, expected %s", op.write ? "write" : "read", op.address,
                      op.size, error ? "ERROR" : "OKAY", expected == ERROR ? "ERROR" : "OKAY"));
+    if (needs_compute(op) && !decode_error(op))
+      response_timelines(op, error, waits);
+    data_first_edge = hclk_edge - waits;
     if (captured == 0)
       captured_first++;
     if (captured == 0 && waits == 0)
@@ -701,28 +1058,61 @@ module gokarna_dm_tb;
     ahb_results.push_back('{error, data, waits});
   endfunction
 
-  // snapshot bounds for NOVALID at the address phase and after completion
+  // the clear that a NOVALID snapshot starts from
   function automatic void ahb_address_phase(input ahb_op_t op);
-    if (op.address != NOVALID_ADDR || decode_error(op))
+    if (op.address != NOVALID_ADDR || decode_error(op) || op.write)
       return;
-    if (op.write) begin
-      if (model_response(op) == OKAY)
-        novalid_high = 0;
-    end else
-      novalid_read_floor = novalid_low;
+    read_clear_by_bus = clear_by_bus;
+    read_clear_from = clear_from;
+    read_clear_to = clear_to;
+    read_clears = compute_clears;
   endfunction
 
+  function automatic longint clear_time(input bit by_bus, input longint value);
+    return by_bus ? hclk_edge_ps(value) : value;
+  endfunction
+
+  // no-valid results sampled after from_time and before to_time, both in ps and both included
+  function automatic longint none_between(input longint from_time, input longint to_time);
+    longint count;
+    count = 0;
+    foreach (none_times[i])
+      if (none_times[i] >= from_time && none_times[i] <= to_time)
+        count++;
+    return count;
+  endfunction
+
+  // results sampled after the last clear completed, which the count holds for certain
+  function automatic longint novalid_count();
+    return none_between(clear_time(clear_by_bus, clear_to) + 1, clk_ps);
+  endfunction
+
+  // a snapshot counts every result sampled before its address phase and none sampled after its completion.
+  // A compute reset in between can clear it. Every result up to the completion edge is logged by the
+  // next falling edge of hclk, where the last bus clear is also put in ps.
   function automatic void ahb_settle();
-    if (novalid_check_due) begin
-      novalid_check_due = 0;
-      if (novalid_read_value < novalid_read_floor || novalid_read_value > novalid_high)
-        fail($sformatf("NOVALID read %0d, expected %0d to %0d", novalid_read_value, novalid_read_floor,
-                       novalid_high));
+    longint first_time;
+    longint last_time;
+    longint low;
+    longint high;
+    if (clear_by_bus && clear_to <= hclk_edge) begin
+      clear_by_bus = 0;
+      clear_from = hclk_edge_ps(clear_from);
+      clear_to = hclk_edge_ps(clear_to);
+      while (none_times.size() > 0 && none_times[0] < clear_from)
+        void'(none_times.pop_front());
     end
-    if (novalid_clear_due) begin
-      novalid_clear_due = 0;
-      novalid_low = 0;
-    end
+    if (!novalid_check_due)
+      return;
+    novalid_check_due = 0;
+    first_time = hclk_edge_ps(novalid_first_edge);
+    last_time = hclk_edge_ps(novalid_last_edge);
+    low = 0;
+    if (read_clears == compute_clears)
+      low = none_between(clear_time(read_clear_by_bus, read_clear_to) + 1, first_time - 1);
+    high = none_between(clear_time(read_clear_by_bus, read_clear_from), last_time);
+    if (novalid_read_value < low || novalid_read_value > high)
+      fail($sformatf("NOVALID read %0d, expected %0d to %0d", novalid_read_value, low, high));
   endfunction
 
   // bus master
@@ -833,7 +1223,7 @@ module gokarna_dm_tb;
         other_phase = data_op >= 0 && !bus_ops[data_op].select && bus_ops[data_op].trans[1];
         other_ready = other_left == 0;
 
-        #(0.75 * period_ns);
+        #(0.375 * hclk_period_ns);
         ready = hready;
         ready_out = hreadyout;
         response = hresp;
@@ -1051,29 +1441,24 @@ module gokarna_dm_tb;
   task automatic compute_reset_assert();
     rst_request = 0;
     @(negedge rst_n);
-    crst_model = UNKNOWN;
-    if (commit_in_flight)
-      aborted_model = UNKNOWN;
+    outcome_unreported = 0;
   endtask
 
-  // once the fabric has seen the compute reset, ABORTED tells whether the commit in flight was aborted
+  // report how the commit in flight ended, which the first STATUS read after CRST rose decided
   task automatic resolve_commit(input logic [31:0] status);
     string outcome;
-    if (!commit_in_flight)
+    if (commit_in_flight)
+      settle_commit(status);
+    if (!outcome_unreported)
       return;
-    if (status[1])
-      fabric_copy = previous_copy;
-    commit_in_flight = 0;
-    aborted_model = status[1];
-    apply_deferred();
-    outcome = status[1] ? "aborted" : "completed";
+    outcome_unreported = 0;
+    outcome = outcome_aborted ? "aborted" : "completed";
     $display("[%0t] commit in flight at the compute reset %s", $realtime, outcome);
   endtask
 
   task automatic compute_reset_seen();
     logic [31:0] data;
     poll(STATUS_ADDR, CRST, CRST, data);
-    crst_model = 1;
     resolve_commit(data);
     ahb_read(STATUS_ADDR, data);
     ahb_read(CTRL_ADDR, data);
@@ -1082,13 +1467,11 @@ module gokarna_dm_tb;
   task automatic compute_reset_release();
     rst_request = 1;
     @(posedge rst_n);
-    crst_model = UNKNOWN;
   endtask
 
   task automatic compute_running();
     logic [31:0] data;
     poll(STATUS_ADDR, CRST, 32'd0, data);
-    crst_model = 0;
   endtask
 
   // fabric register reset values in the model
@@ -1100,11 +1483,11 @@ module gokarna_dm_tb;
     aborted_model = 0;
     if (commit_in_flight) begin
       commit_in_flight = 0;
-      compute_known = crst_model == 0;
+      compute_known = compute_level() == 0;
       compute_copy = fabric_copy;
       resolve_on_sync = 1;
     end
-    fabric_copy = (crst_model == 0 && compute_known) ? compute_copy : 0;
+    fabric_copy = (compute_level() == 0 && compute_known) ? compute_copy : 0;
     synced_model = UNKNOWN;
   endfunction
 
@@ -1135,12 +1518,10 @@ module gokarna_dm_tb;
     logic [31:0] data;
     wait_hclk(6);
     @(negedge hclk);
-    #(0.1 * period_ns);
+    #(0.05 * hclk_period_ns);
     hresetn = 1;
-    crst_model = UNKNOWN;
     synced_model = UNKNOWN;
     poll(STATUS_ADDR, CRST | SYNCED, CRST | SYNCED, data);
-    crst_model = 1;
     synced_model = 1;
     check_registers();
     if (release_compute) begin
@@ -1445,7 +1826,6 @@ module gokarna_dm_tb;
     // write in the first hclk cycle after the rise must still get ERROR
     rst_request = 1;
     @(posedge rst_n);
-    crst_model = UNKNOWN;
     ops = {};
     ops.push_back(write_op(CTRL_ADDR, 32'h0, ERROR));
     ops.push_back(read_op(STATUS_ADDR));
@@ -1468,7 +1848,6 @@ module gokarna_dm_tb;
     wait_clk(4);
     rst_request = 1;
     @(posedge rst_n);
-    crst_model = UNKNOWN;
     ops = {};
     ops.push_back(write_op(LIB_ADDR + 12'h3F8, 32'($urandom), OKAY));
     ops.push_back(read_op(STATUS_ADDR));
@@ -1531,7 +1910,6 @@ module gokarna_dm_tb;
     compute_reset_release();
     poll(CTRL_ADDR, PENDING, 32'd0, data);
     poll(STATUS_ADDR, CRST, 32'd0, data);
-    crst_model = 0;
     resolve_commit(data);
     ahb_read(STATUS_ADDR, data);
     wait_clk(200);
@@ -1541,8 +1919,8 @@ module gokarna_dm_tb;
 
     // reset while a library read and a NOVALID read wait for the compute domain
     ops = {};
-    ops.push_back(read_op(LIB_ADDR + 12'h010, EITHER));
-    ops.push_back(read_op(NOVALID_ADDR, EITHER));
+    ops.push_back(read_op(LIB_ADDR + 12'h010));
+    ops.push_back(read_op(NOVALID_ADDR));
     fork
       ahb_exec(ops);
       begin
@@ -1567,9 +1945,9 @@ module gokarna_dm_tb;
   localparam int SWEEP_SET = 11;
   localparam int SWEEP_SHORT = 3;
   localparam int SWEEP_LONG = 10;
-  localparam int SWEEP_BEFORE = 10;
+  localparam int SWEEP_BEFORE_HCLK = 3;
+  localparam int SWEEP_BEFORE_CLK = 14;
   localparam int SWEEP_AFTER = 10;
-  localparam int SWEEP_LEAD = SWEEP_BEFORE + 4;
   localparam int SWEEP_READS = 36;
   localparam int SWEEP_WATCH = 200;
 
@@ -1587,15 +1965,22 @@ module gokarna_dm_tb;
     endcase
   endfunction
 
-  // rst_n falls at the first clk falling edge after hclk edge start + SWEEP_LEAD, or one clk cycle later
-  // when phase is 1, and the CTRL write completes offset hclk edges after that hclk edge. Every other
-  // transfer is a STATUS read, so that CRST, ABORTED and COPY are seen at each hclk edge around the write.
+  // the first point leaves time for a whole commit, about 16 clk and 3 hclk cycles, to complete before
+  // the fabric acts on the reset.
+  function automatic int sweep_before();
+    return SWEEP_BEFORE_HCLK + int'($ceil(SWEEP_BEFORE_CLK * period_ns / hclk_period_ns));
+  endfunction
+
+  // rst_n falls at the first clk falling edge after hclk edge start + lead, or one clk cycle later when
+  // phase is 1, and the CTRL write completes offset hclk edges after that hclk edge. Every other transfer
+  // is a STATUS read, so that CRST, ABORTED and COPY are seen at each hclk edge around the write.
   task automatic sweep_point(input int cycles, input int phase, input int offset, output int outcome);
     ahb_op_t ops [$];
     ahb_result_t seen [$];
     logic [31:0] data;
     longint start;
     longint release_edge;
+    int lead;
     int write_at;
     int rise;
     bit old_copy;
@@ -1607,7 +1992,8 @@ module gokarna_dm_tb;
     configure(4'(SWEEP_SET), ALL_ENABLED);
     old_copy = fabric_copy;
 
-    write_at = SWEEP_LEAD - 2 + offset;
+    lead = sweep_before() + 4;
+    write_at = lead - 2 + offset;
     for (int i = 0; i < SWEEP_READS; i++)
       ops.push_back(i == write_at ? write_op(CTRL_ADDR, {31'($urandom), 1'b1}) : read_op(STATUS_ADDR));
     @(posedge hclk);
@@ -1615,7 +2001,7 @@ module gokarna_dm_tb;
     fork
       ahb_exec(ops);
       begin
-        while (hclk_edge < start + SWEEP_LEAD)
+        while (hclk_edge < start + lead)
           @(posedge hclk);
         if (phase != 0)
           @(posedge clk);
@@ -1639,7 +2025,6 @@ module gokarna_dm_tb;
     data = seen[SWEEP_READS - 1].data;
     if (data[0])
       poll(STATUS_ADDR, CRST, 32'd0, data);
-    crst_model = 0;
 
     if (seen[write_at].error) begin
       // CRST is 1 in the data phase, so one neighbour read shows it
@@ -1650,7 +2035,6 @@ module gokarna_dm_tb;
       if (seen[write_at - 1].data[0] && seen[write_at + 1].data[0])
         fail($sformatf("%s: CTRL write got OKAY, CRST read 1 just before and after it", point));
       if (rise < write_at) begin
-        aborted_model = 0;
         poll(CTRL_ADDR, PENDING, 32'd0, data);
         ahb_read(STATUS_ADDR, data);
         outcome = AFTER_RESET;
@@ -1706,8 +2090,8 @@ module gokarna_dm_tb;
         int counts [4];
         int last;
         counts = '{0, 0, 0, 0};
-        last = (lengths[length] + 1) / 2 + SWEEP_AFTER;
-        for (int offset = -SWEEP_BEFORE; offset <= last; offset++) begin
+        last = int'($ceil(lengths[length] * period_ns / hclk_period_ns)) + SWEEP_AFTER;
+        for (int offset = -sweep_before(); offset <= last; offset++) begin
           int outcome;
           sweep_point(lengths[length], phase, offset, outcome);
           counts[outcome]++;
@@ -1727,11 +2111,11 @@ module gokarna_dm_tb;
 
   task automatic fabric_reset_pulse(input int cycles, input ahb_op_t first [$]);
     @(negedge hclk);
-    #(0.1 * period_ns);
+    #(0.05 * hclk_period_ns);
     fabric_reset_assert();
     repeat (cycles)
       @(negedge hclk);
-    #(0.1 * period_ns);
+    #(0.05 * hclk_period_ns);
     hresetn = 1;
     ahb_exec(first, 1);
   endtask
@@ -1747,11 +2131,11 @@ module gokarna_dm_tb;
       begin
         wait (address_phases != phases);
         @(negedge hclk);
-        #(0.1 * period_ns);
+        #(0.05 * hclk_period_ns);
         fabric_reset_assert();
         repeat (cycles)
           @(negedge hclk);
-        #(0.1 * period_ns);
+        #(0.05 * hclk_period_ns);
         hresetn = 1;
       end
     join
@@ -1855,7 +2239,6 @@ module gokarna_dm_tb;
     wait_clk(20);
     rst_request = 1;
     @(posedge rst_n);
-    crst_model = UNKNOWN;
     ops = {};
     ops.push_back(write_op(CTRL_ADDR, 32'h1, ERROR));
     ops.push_back(read_op(STATUS_ADDR));
@@ -2010,8 +2393,8 @@ module gokarna_dm_tb;
     send_blocks(TRAFFIC_RANDOM, 300);
     wait_drained();
     ahb_read(NOVALID_ADDR, data);
-    if (data != novalid_low)
-      fail($sformatf("NOVALID %0d, %0d no-valid results seen", data, novalid_low));
+    if (data != novalid_count())
+      fail($sformatf("NOVALID %0d, %0d no-valid results seen", data, novalid_count()));
   endtask
 
   // scan_out changes only through the lockup at the chain end, which is open while clk is low
@@ -2102,7 +2485,7 @@ module gokarna_dm_tb;
 
   initial begin
     int test_number;
-    int watchdog_cycles;
+    real watchdog_ns;
     real offsets [12];
 
     clk = 0;
@@ -2135,12 +2518,15 @@ module gokarna_dm_tb;
     set_model = 0;
     enable_model = ALL_ENABLED;
     swap_model = 0;
-    crst_model = UNKNOWN;
     aborted_model = 0;
     synced_model = UNKNOWN;
     fabric_copy = 0;
     previous_copy = 0;
     commit_in_flight = 0;
+    commit_edge = 0;
+    abort_erased = 0;
+    outcome_unreported = 0;
+    outcome_aborted = 0;
     compute_known = 0;
     compute_copy = 0;
     resolve_on_sync = 0;
@@ -2151,12 +2537,35 @@ module gokarna_dm_tb;
         library_known[copy][entry][0] = 0;
         library_known[copy][entry][1] = 0;
       end
-    novalid_low = 0;
-    novalid_high = 0;
-    novalid_read_floor = 0;
+    none_times = {};
+    none_pending = 0;
+    clear_by_bus = 0;
+    clear_from = 0;
+    clear_to = -1;
+    compute_clears = 0;
+    read_clear_by_bus = 0;
+    read_clear_from = 0;
+    read_clear_to = -1;
+    read_clears = 0;
+    novalid_first_edge = 0;
+    novalid_last_edge = 0;
     novalid_check_due = 0;
     novalid_read_value = 0;
-    novalid_clear_due = 0;
+    window_from = {-1};
+    window_low = {0};
+    window_high = {0};
+    timelines = {};
+    timelines.push_back('{level: 1, level_time: -1000, level_meta: 1, level_sync: 1, crst: 0, crst_time: -1000,
+                          crst_meta: 0, crst_sync: 0, crst_cycles: '0, acting: '0, rise_edge: -1});
+    rst_samples = '1;
+    hresetn_samples = '0;
+    fabric_in_reset = 1;
+    clk_ps = 0;
+    hclk_ps = 0;
+    hclk_period_ps = 0;
+    for (int i = 0; i < EDGE_TIMES; i++)
+      hclk_times[i] = 0;
+    data_first_edge = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_used[slot] = 0;
       slot_edge[slot] = 0;
@@ -2205,6 +2614,8 @@ module gokarna_dm_tb;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
+      hclk_period_ns = 2.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     test_number = run_number(test_name);
@@ -2212,13 +2623,15 @@ module gokarna_dm_tb;
     offsets = '{0.31, 0.43, 0.57, 0.69, 0.19, 0.93, 0.81, 0.07, 0.47, 0.13, 0.61, 0.87};
     hclk_offset = (test_number >= 0 ? offsets[test_number] : 0.31) * period_ns;
     clk_half = period_ns / 2.0;
+    hclk_half = hclk_period_ns / 2.0;
     $timeformat(-9, 3, " ns", 12);
-    $display("run %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, 2.0 * period_ns);
+    $display("run %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, hclk_period_ns);
 
     fork
       forever begin
         #(clk_half);
         clk_edge++;
+        crossing_clk_edge();
         clk = 1;
         #(clk_half);
         clk = 0;
@@ -2230,16 +2643,18 @@ module gokarna_dm_tb;
             @(posedge clk);
             #(SHIFT_SKEW);
             hclk_edge++;
+            crossing_hclk_edge();
             hclk = 1;
             @(negedge clk);
             #(SHIFT_SKEW);
             hclk = 0;
           end else begin
             hclk_edge++;
+            crossing_hclk_edge();
             hclk = 1;
-            #(period_ns);
+            #(hclk_half);
             hclk = 0;
-            #(period_ns);
+            #(hclk_half);
           end
         end
       end
@@ -2263,11 +2678,11 @@ module gokarna_dm_tb;
       finish_run();
     end
 
-    watchdog_cycles = 60000;
+    watchdog_ns = WATCHDOG_CLK * period_ns + WATCHDOG_HCLK * hclk_period_ns;
     fork
       begin
-        wait_clk(watchdog_cycles);
-        fail($sformatf("watchdog after %0d clk cycles", watchdog_cycles));
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.1f ns", watchdog_ns));
         finish_run();
       end
     join_none

@@ -99,15 +99,16 @@ eco-checks: $(ECO_SRC)/applied
 	$(MAKE) power-ratios shift-power $(ECO_CHECKS)
 	$(MAKE) eco-gates
 
-# The ECO's own run, an extra bench that sign-off simulates on the RTL only, on the routed netlists of the ECO
-# top and the tile, with the cell models of the power runs. On release 1.0's top it must fail.
+# The bench run that holds RSTDET's cases, on the routed netlists of the ECO top and the tile together, with
+# the cell models of the power runs. On release 1.0's top it must fail.
 ECO_GATES := $(ECO)/gates
+ECO_GATE_RUN := +test=creset
 eco-gates: tests/eco/gate_run.sh
 	test -s $(ECO)/power/bench/files.f
 	SIMULATE="$(SIMULATE_THREADED)" tests/eco/gate_run.sh $(ECO)/power/bench/files.f $(ECO_GATES)/rstdet.log \
-	  "ECO top and tile, routed" +test=rstdet +period_ns=1
+	  "ECO top and tile, routed" $(ECO_GATE_RUN) +period_ns=1
 	sed 's#/$(ECO)/power/gokarna_dm.v$$#/$(POWER)/gokarna_dm.v#' $(ECO)/power/bench/files.f > $(ECO_GATES)/release_1v0.f
 	! cmp -s $(ECO)/power/bench/files.f $(ECO_GATES)/release_1v0.f
 	$(EXPECT) fail eco-gates-release-1.0 $(ECO_GATES)/release_1v0_check.log 'FAIL gate run.*release 1.0' \
 	  env SIMULATE="$(SIMULATE_THREADED)" tests/eco/gate_run.sh $(ECO_GATES)/release_1v0.f $(ECO_GATES)/release_1v0.log \
-	  "release 1.0 top and tile, routed" +test=rstdet +period_ns=1
+	  "release 1.0 top and tile, routed" $(ECO_GATE_RUN) +period_ns=1
