@@ -6,6 +6,7 @@ SOURCE_DATES := $(shell python3 flow/source_dates.py)
 include tools/tools.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
+include tests/ratios/ratios.mk
 
 TILE := build/tile
 TILE_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_step.sv rtl/dm_tile.sv

@@ -46,6 +46,12 @@ step eco-patches make eco-src
 report eco-patches
 step eco-function signoff run signoff/gokarna_dm_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm-eco-function" &
 
+# the benches at other clock ratios, and the faulty copies that they must catch
+step clock-ratios make clock-ratios
+report clock-ratios
+step clock-ratios-faults make clock-ratios-faults
+report clock-ratios-faults
+
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off
 step tile-flow make ci-tile build/tile/place.odb
 report tile-flow
