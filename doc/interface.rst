@@ -707,10 +707,13 @@ While CRST = 1:
 * ``SET``, ``CAND_EN``, ``CTRL`` reads and ``STATUS`` accesses behave as
   usual.
 
-The fabric acts on the compute reset one ``hclk`` cycle before ``STATUS``
-shows it. A ``CTRL`` write, library read or ``NOVALID`` access whose data phase
-ends at the edge just before CRST reads 1 already gets ERROR, and a commit
-pending at that edge is already aborted. Both effects end when CRST falls.
+The fabric acts on the compute reset from h2, one ``hclk`` cycle before
+``STATUS`` shows it. A ``CTRL`` write, library read or ``NOVALID`` access that
+has not completed by h2 gets ERROR, which starts in the cycle after h2, and a
+commit still pending then is aborted at h3. The exception is a held library
+read or ``NOVALID`` access whose answer from the compute domain reached the
+fabric at h2. It completes with OKAY at h3, and its data or its clear is valid.
+Both effects end at g3, when CRST falls.
 
 A commit that was requested before the reset never runs after it, even when
 the reset is short.
@@ -901,9 +904,10 @@ follows.
        candidate is disabled after the reset until the next commit. Results
        delivered before the reset may have used the new parameters.
    * - compute reset during a held library read or ``NOVALID`` access
-     - ERROR when CRST rises. The access has no effect.
+     - ERROR from the cycle after h2, and the access has no effect, unless
+       its answer reached the fabric at h2. It then completes with OKAY.
    * - compute reset during a held ``CTRL`` write
-     - ERROR when CRST rises. No commit starts.
+     - ERROR from the cycle after h2. No commit starts.
    * - compute reset during a held library write
      - The write completes normally when it is no longer held.
    * - RSTDET cleared as CRST rises (1.1)
