@@ -757,6 +757,16 @@ compositions of 16. The tile has its own testbench
 with vectors from the model. The self-checking top-level testbench is written
 from the interface document, and every run prints the measured latency.
 
+The top-level testbench draws ``hclk`` at its own period (``+hclk_period_ns``,
+2.0 ns unless given) beside ``clk`` (``+period_ns``), so the two clocks need not
+have any ratio, and the phase between them walks through a run. Its reference
+follows every crossing from the clock edges that occur, counted in edges of the
+receiving clock as the interface document states them, and accepts both counts
+only where edges of the two clocks lie within 3 ps of each other. Sign-off runs
+it at 1.0 and 2.0 ns. ``make clock-ratios`` runs it at other pairs for a faster
+compute clock (0.833, 0.9 and 1.25 ns against 2.0 ns, and 1.0 ns against 1.7
+and 3.1 ns), and the tile's testbench at the same compute periods.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
@@ -779,13 +789,22 @@ from the interface document, and every run prints the measured latency.
      - enable patterns, including all candidates disabled
    * - creset
      - compute reset alone in mid-traffic and in mid-commit, with an access in
-       the first cycle after it
+       the first cycle after it, held accesses against the reset, and in
+       release 1.1 the cases of RSTDET
+   * - creset_sweep
+     - a commit swept over every ``hclk`` edge around a short compute reset
    * - freset
      - fabric reset alone in mid-traffic and in mid-commit, with an access in
        the first cycle after it
+   * - powerup
+     - both resets from power-up, with the library preloaded while the compute
+       domain is in reset
    * - ahb
      - sizes, alignment, unmapped addresses, IDLE, BUSY and SEQ transfers, wait
        states and ERROR responses
+   * - scan
+     - shift mode at 100 MHz on both clocks, every chain from ``scan_in`` to
+       ``scan_out``
 
 Project scripts cover the scan shift simulation, a four-state simulation in
 which no control output is unknown after reset, flat timing, clock-gate

@@ -54,7 +54,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      else
        timelines = kept;
    endfunction
-@@ -945,11 +955,14 @@
+@@ -968,11 +978,14 @@
          commit_in_flight = 1;
          commit_edge = hclk_edge + 1;
        end
@@ -72,7 +72,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
        end
        NOVALID_ADDR: begin
          clear_by_bus = 1;
-@@ -960,7 +973,7 @@
+@@ -983,7 +996,7 @@
      endcase
    endfunction
  
@@ -81,7 +81,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      logic [31:0] expected;
      logic [31:0] mask;
      expected = '0;
-@@ -990,13 +1003,21 @@
+@@ -1013,13 +1026,21 @@
            settled = commit_in_flight ? commit_settled() : 0;
            if (settled == 1)
              settle_commit(data);
@@ -104,7 +104,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
          end
          NOVALID_ADDR: begin
            novalid_check_due = 1;
-@@ -1053,7 +1074,7 @@
+@@ -1076,7 +1097,7 @@
        if (op.write)
          model_write(op);
        else
@@ -113,7 +113,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      end
      ahb_results.push_back('{error, data, waits});
    endfunction
-@@ -1527,6 +1548,9 @@
+@@ -1550,6 +1571,9 @@
      if (release_compute) begin
        compute_reset_release();
        compute_running();
@@ -123,7 +123,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
        check_registers();
        ahb_read(NOVALID_ADDR, data);
      end
-@@ -1833,16 +1857,20 @@
+@@ -1856,16 +1880,20 @@
      compute_running();
      wait_clk(120);
      ahb_read(NOVALID_ADDR, data);
@@ -147,7 +147,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      ahb_write(STATUS_ADDR, ABORTED);
      ahb_read(STATUS_ADDR, data);
      wait_clk(4);
-@@ -1857,6 +1885,8 @@
+@@ -1880,6 +1908,8 @@
      // the aborted commit never runs later
      wait_clk(200);
      ahb_read(CTRL_ADDR, data);
@@ -156,7 +156,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      configure(5, ALL_ENABLED);
      commit(1);
      wait_clk(150);
-@@ -1877,6 +1907,7 @@
+@@ -1900,6 +1930,7 @@
      wait_clk(4);
      compute_reset_release();
      compute_running();
@@ -164,7 +164,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      commit(0);
      wait_clk(120);
  
-@@ -1901,6 +1932,7 @@
+@@ -1924,6 +1955,7 @@
      compute_reset_release();
      compute_running();
      ahb_read(LIB_ADDR + 12'h1C0, data);
@@ -172,7 +172,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
  
      // a reset of three cycles during a commit, which never runs after it
      configure(5, ALL_ENABLED);
-@@ -1914,6 +1946,7 @@
+@@ -1937,6 +1969,7 @@
      ahb_read(STATUS_ADDR, data);
      wait_clk(200);
      ahb_read(CTRL_ADDR, data);
@@ -180,7 +180,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      commit(0);
      wait_clk(100);
  
-@@ -1934,8 +1967,10 @@
+@@ -1957,8 +1990,10 @@
      wait_clk(4);
      compute_reset_release();
      compute_running();
@@ -188,10 +188,10 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      commit(0);
      wait_clk(120);
 +    rstdet_cases();
+     held_sweep();
      wait_drained();
      if (ignored_after_rise < 2)
-       fail("no index was presented in the two edges after rst_n rose");
-@@ -2052,11 +2087,16 @@
+@@ -2157,11 +2192,16 @@
        end
      end
  
@@ -209,7 +209,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      if (outcome == REFUSED)
        for (int i = 0; i < SWEEP_READS; i++)
          if (i != write_at && seen[i].data[2] != old_copy)
-@@ -2070,7 +2110,7 @@
+@@ -2175,7 +2215,7 @@
      $display("%s: %s, STATUS %h", point, outcome_name(outcome), data);
  
      // clean state for the next point
@@ -218,7 +218,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      ahb_read(STATUS_ADDR, data);
      commit(0);
      wait_clk(30);
-@@ -2109,6 +2149,291 @@
+@@ -2214,6 +2254,291 @@
      wait_drained();
    endtask
  
@@ -510,7 +510,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
    task automatic fabric_reset_pulse(input int cycles, input ahb_op_t first [$]);
      @(negedge hclk);
      #(0.05 * hclk_period_ns);
-@@ -2246,6 +2571,8 @@
+@@ -2351,6 +2676,8 @@
      compute_running();
      wait_clk(100);
  
@@ -519,7 +519,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      configure(0, ALL_ENABLED);
      commit(1);
      wait_clk(150);
-@@ -2556,7 +2883,7 @@
+@@ -2661,7 +2988,7 @@
      window_high = {0};
      timelines = {};
      timelines.push_back('{level: 1, level_time: -1000, level_meta: 1, level_sync: 1, crst: 0, crst_time: -1000,
@@ -528,7 +528,7 @@ diff --git a/tb/gokarna_dm_tb.sv b/tb/gokarna_dm_tb.sv
      rst_samples = '1;
      hresetn_samples = '0;
      fabric_in_reset = 1;
-@@ -2566,6 +2893,7 @@
+@@ -2671,6 +2998,7 @@
      for (int i = 0; i < EDGE_TIMES; i++)
        hclk_times[i] = 0;
      data_first_edge = 0;

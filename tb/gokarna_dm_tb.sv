@@ -740,13 +740,23 @@ module gokarna_dm_tb;
       timelines = kept;
   endfunction
 
+  // outcome of the last access that needed the compute domain
+  localparam int OKAY_BEFORE = 0;
+  localparam int OKAY_AT_H3 = 1;
+  localparam int ERROR_HELD = 2;
+  localparam int ERROR_AT_ONCE = 3;
+  int response_kind;
+
   // an access that needs the compute domain gets ERROR from the first cycle of its data phase in which the
-  // fabric acts on the compute reset, and OKAY only when the fabric never acted in its data phase.
+  // fabric acts on the compute reset, and OKAY only when the fabric never acted in its data phase. The
+  // exception is a held library read or NOVALID access whose answer came in at h2. It completes with OKAY at
+  // h3, so its last cycle is the first that the fabric acts in, with the fabric running at h2 and CRST still 0.
   function automatic void response_timelines(input ahb_op_t op, input bit error, input int waits);
     crossing_t kept [$];
     longint first;
     longint last;
     int acting_from;
+    bit answered;
     first = hclk_edge - waits - (error ? 1 : 0);
     last = hclk_edge - (error ? 1 : 0);
     if (hclk_edge - first >= HISTORY) begin
@@ -754,9 +764,12 @@ module gokarna_dm_tb;
                      "read", op.address, waits));
       return;
     end
+    answered = !error && waits > 0 && channel_access(op) && !fabric_in_reset;
     foreach (timelines[i]) begin
       bit match;
       match = timelines[i].acting[hclk_edge - last] == error;
+      if (answered && timelines[i].acting[0] && !timelines[i].crst_cycles[0])
+        match = 1;
       for (longint cycle = first; cycle < last; cycle++)
         if (timelines[i].acting[hclk_edge - cycle])
           match = 0;
@@ -765,6 +778,13 @@ module gokarna_dm_tb;
     end
     if (kept.size() > 0) begin
       timelines = kept;
+      if (error)
+        response_kind = waits > 0 ? ERROR_HELD : ERROR_AT_ONCE;
+      else
+        response_kind = timelines[0].acting[0] ? OKAY_AT_H3 : OKAY_BEFORE;
+      foreach (timelines[i])
+        if (!error && timelines[i].acting[0] != timelines[0].acting[0])
+          response_kind = UNKNOWN;
       return;
     end
     acting_from = -1;
@@ -823,9 +843,12 @@ module gokarna_dm_tb;
     return op.address > NOVALID_ADDR;
   endfunction
 
+  function automatic bit channel_access(input ahb_op_t op);
+    return (is_library(op.address) && !op.write) || op.address == NOVALID_ADDR;
+  endfunction
+
   function automatic bit needs_compute(input ahb_op_t op);
-    return (op.address == CTRL_ADDR && op.write) || (is_library(op.address) && !op.write) ||
-           op.address == NOVALID_ADDR;
+    return (op.address == CTRL_ADDR && op.write) || channel_access(op);
   endfunction
 
   // the crossing model decides the response of an access that needs the compute domain
@@ -1936,9 +1959,91 @@ module gokarna_dm_tb;
     compute_running();
     commit(0);
     wait_clk(120);
+    held_sweep();
     wait_drained();
     if (ignored_after_rise < 2)
       fail("no index was presented in the two edges after rst_n rose");
+  endtask
+
+  // held library read and NOVALID accesses against a compute reset
+  localparam logic [11:0] HELD_LIB_ADDR = LIB_ADDR + 12'h0A8;
+  localparam int HELD_SPAN_HCLK = 4;
+  localparam int HELD_SPAN_CLK = 5;
+  localparam int HELD_GAP = 60;
+
+  function automatic string response_name(input int kind);
+    case (kind)
+      OKAY_BEFORE: return "OKAY before the reset";
+      OKAY_AT_H3: return "OKAY at h3";
+      ERROR_HELD: return "ERROR while held";
+      ERROR_AT_ONCE: return "ERROR at once";
+      default: return "not decided";
+    endcase
+  endfunction
+
+  // rst_n falls at the first clk falling edge after delay clk rising edges, counted from the hclk falling edge
+  // that drives the address phase
+  task automatic held_point(input ahb_op_t op, input int delay, output int kind);
+    ahb_op_t ops [$];
+    logic [31:0] data;
+    ops.push_back(op);
+    response_kind = UNKNOWN;
+    fork
+      ahb_exec(ops);
+      begin
+        @(negedge hclk);
+        wait_clk(delay);
+        compute_reset_assert();
+      end
+    join
+    kind = response_kind;
+    $display("%s of %h, reset after %0d clk cycles: %s after %0d wait states", op.write ? "write" : "read",
+             op.address, delay, response_name(kind), ahb_results[0].waits);
+    compute_reset_seen();
+    wait_clk(4);
+    compute_reset_release();
+    compute_running();
+    wait_clk(HELD_GAP);
+    ahb_read(NOVALID_ADDR, data);
+  endtask
+
+  // the model knows the entry that is read, so every OKAY read of it is checked for its data
+  task automatic held_sweep();
+    int last;
+    ahb_write(HELD_LIB_ADDR, 32'($urandom));
+
+    // the answer takes about four hclk cycles and a few clk cycles
+    last = int'($ceil(HELD_SPAN_HCLK * hclk_period_ns / period_ns)) + HELD_SPAN_CLK;
+    for (int access = 0; access < 3; access++) begin
+      int counts [4];
+      int undecided;
+      string name;
+      counts = '{0, 0, 0, 0};
+      undecided = 0;
+      for (int delay = 0; delay <= last; delay++) begin
+        ahb_op_t op;
+        int kind;
+        case (access)
+          0: op = read_op(HELD_LIB_ADDR);
+          1: op = read_op(NOVALID_ADDR);
+          default: op = write_op(NOVALID_ADDR, 32'($urandom));
+        endcase
+        held_point(op, delay, kind);
+        if (kind == UNKNOWN)
+          undecided++;
+        else
+          counts[kind]++;
+      end
+      name = access == 0 ? "library read" : access == 1 ? "NOVALID read" : "NOVALID clear";
+      $display("held %s: %0d %s, %0d %s, %0d %s, %0d %s, %0d not decided", name,
+               counts[OKAY_BEFORE], response_name(OKAY_BEFORE), counts[OKAY_AT_H3], response_name(OKAY_AT_H3),
+               counts[ERROR_HELD], response_name(ERROR_HELD), counts[ERROR_AT_ONCE], response_name(ERROR_AT_ONCE),
+               undecided);
+      // the window must reach from an access that the reset refuses to one that completes before it
+      for (int kind = OKAY_BEFORE; kind <= ERROR_HELD; kind++)
+        if (counts[kind] == 0)
+          fail($sformatf("held %s: no point with %s", name, response_name(kind)));
+    end
   endtask
 
   // commit write against a short compute reset

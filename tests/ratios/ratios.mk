@@ -16,7 +16,7 @@ clock-ratios: $(ECO_SRC)/applied tests/ratios/clock_ratios.py
 
 # faulty copies of release 1.1, each from one patch in tests/ratios
 RATIOS_FAULTS := $(RATIOS)/faults
-RATIOS_RTL_FAULTS := hold_late ack_pulse
+RATIOS_RTL_FAULTS := hold_late ack_pulse held_error
 ratios_sources = $(foreach name,$(1),$(RATIOS_FAULTS)/$(name)/src/applied)
 ratios_fault = $(ratios_run) --out $(RATIOS_FAULTS)/$(1) --set 1.1 design.json $(RATIOS_FAULTS)/$(1)/src \
   $(RATIOS_ECO_CLOCKS)
@@ -35,6 +35,8 @@ clock-ratios-faults: $(call ratios_sources,hclk_tied $(RATIOS_RTL_FAULTS)) tests
 	  'check failed in [a-z_]+: (read of [0-9a-f]+ returned|NOVALID read)' $(call ratios_fault,hold_late)
 	$(EXPECT) fail ratios-ack-pulse $(RATIOS_FAULTS)/ack_pulse.log \
 	  'check failed in [a-z_]+: (transfer to [0-9a-f]+ hangs|register 00[8c] never reached)' $(call ratios_fault,ack_pulse)
+	$(EXPECT) fail ratios-held-error $(RATIOS_FAULTS)/held_error.log \
+	  'check failed in creset: held (library|NOVALID) (read|clear): no point with OKAY at h3' $(call ratios_fault,held_error)
 	@echo "PASS clock-ratios-faults: every faulty copy failed as expected"
 
 # The RTL faults under the bench of release 1.1 as released, which drew hclk at exactly twice the compute
