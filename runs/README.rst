@@ -186,6 +186,30 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 3446.7, 475.1, 476.0 (own cells)
+   * - ``clock-ratios-1``
+     - benches at the fabric clock's own period, 117 runs at other clock pairs PASS, four faulty copies caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-clean-3``
+     - clean ``make signoff`` with those benches, PASS (tile, top, ECO top), record unchanged
+     - +46.2, +99.7, +99.7
+     - 0
+     - +7.5, +12.0, +12.0
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0 (own cells)
+   * - ``release-3``
+     - release bars of the tile, the top and the ECO top on that build, PASS
+     - +46.2, +99.7, +99.7
+     - 0
+     - +7.5, +12.0, +12.0
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

@@ -143,6 +143,10 @@ patched RTL, the power ratios (idle 4.9%, quarter 30.6%) and shift power (15.2%)
 Not checked
 -----------
 
+Since commit eba63f0 the cases of ``+test=rstdet`` run inside the ``creset`` run of ``eco/bench.patch``, the
+configuration has no extra bench, and sign-off counts them at a release (``runs/clock-ratios-1.rst``). What
+follows describes release 1.1 as it was made.
+
 The run ``+test=rstdet`` is an extra bench of the configuration, since the bench allows twelve runs. Sign-off
 simulates it on the RTL in the coverage and mutant checks, where it passes with no mutant on, and does not
 count it at a release. ``make eco-gates`` runs it on the routed netlists of the ECO top and the tile with
