@@ -19,11 +19,13 @@ has the notes for chip integration.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit 1a16049
-([runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)), in which both levels of release 1.0 were rebuilt
-from RTL to GDS and signed off whole, and then the ECO of release 1.1 was made on that top and signed off.
-The figures are those of release 1.0, which equal those of the first clean run
-([runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)); release 1.1 differs only where
+Every figure below comes from one `make signoff` run from a clean checkout of commit 0ed755b
+([runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)), in which both levels of release 1.0 were rebuilt
+from RTL to GDS and signed off whole, and then the ECO of release 1.1 was made on that top and signed off,
+with the benches that run the fabric clock at its own period
+([runs/clock-ratios-1.rst](runs/clock-ratios-1.rst)). The figures are those of release 1.0, which equal
+those of the earlier clean runs ([runs/signoff-clean-1.rst](runs/signoff-clean-1.rst),
+[runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)); release 1.1 differs only where
 [Release 1.1](#release-11) says. Sign-off figures are those of `signoff run` at each level. The top's
 sign-off times the tiles by their Liberty views, and the flat timing script (`checks/flat_timing.tcl`)
 times the top and all eight tiles together.
@@ -34,7 +36,7 @@ times the top and all eight tiles together.
 | hold at FF | 8 ps uncertainty | tile +7.5 ps, top +12.0 ps, flat +8.0 ps |
 | fabric clock, top | 500 MHz, 60 ps setup uncertainty | setup +305.0 ps at SS, +607.2 ps at FF; hold +36.7 ps at SS, +12.0 ps at FF |
 | shift mode | 100 MHz, both clocks | setup tile +1857 ps, top +1699 ps; hold as in func mode |
-| latency, identical in every run | at most 52 cycles | 49 cycles, spread 0, in all 12 bench runs |
+| latency, identical in every run | at most 52 cycles | 49 cycles, spread 0, in all 12 bench runs, and in the 96 runs of the top at other clock pairs (`make clock-ratios`, runs/clock-ratios-1.rst) |
 | throughput | one block per cycle | 100% |
 | index input delay, result output delay | 450 ps, 400 ps | met, slack +260.4 ps and +280.1 ps at SS |
 | AHB-Lite input and output delay | 1.0 ns | met, slack +494.2 ps and +282.5 ps at SS |
@@ -66,11 +68,13 @@ the change is two patches in `eco/`, applied to a copy under `build/eco/src`. `m
 patched top, copies into the routed 1.0 top only the gates that it lacks (its cones cut at nets proved
 equal), places and routes them incrementally, and signs the result off as `gokarna_dm-eco`
 ([signoff/gokarna_dm_eco.toml](signoff/gokarna_dm_eco.toml)) against the 1.0 top as its frozen start. The
-run record is [runs/eco-1.rst](runs/eco-1.rst).
+run record is [runs/eco-1.rst](runs/eco-1.rst). The bench patch checks RSTDET in every `STATUS` read and
+runs RSTDET's own cases at the end of the `creset` run, so sign-off's bench, its gate-level simulation and
+the release bars count them on the ECO's netlists.
 
 ![the ECO's cells in the SRAM bay, outlined](doc/images/gokarna_dm_eco_patch.png)
 
-| ECO figure, from runs/signoff-clean-2.rst | goal | release 1.0 | release 1.1 |
+| ECO figure, from runs/signoff-clean-3.rst | goal | release 1.0 | release 1.1 |
 |---|---|---|---|
 | cells added, removed, resized, moved | at most 40 added, none moved | - | 9, 1, 0, 0 |
 | nets rerouted | - | - | 24 |
@@ -89,9 +93,9 @@ run record is [runs/eco-1.rst](runs/eco-1.rst).
 
 `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm` (release 1.0, unchanged) and `SIGNOFF PASS gokarna_dm-eco`
 (release 1.1) come from the one clean `make signoff` run above, and every project script passed in it, on
-both tops. signoff/pending is empty and there is no tb/pending. The RTL of release 1.0 is frozen (commit
-9679074 for the top, 70a8d67 for the tile) and has not changed since; release 1.1 changes it only through
-`eco/rtl.patch`.
+both tops. All three passed the release bars on that build ([runs/release-3.rst](runs/release-3.rst)).
+signoff/pending is empty and there is no tb/pending. The RTL of release 1.0 is frozen (commit 9679074 for the
+top, 70a8d67 for the tile) and has not changed since; release 1.1 changes it only through `eco/rtl.patch`.
 
 Open items and known weaknesses:
 
@@ -110,15 +114,20 @@ Open items and known weaknesses:
 - In the top's functional comparison the D pins of the 16 lockups in front of the tiles are held at 0
   (`[[inserted]]` in signoff/gokarna_dm.toml), because the stitch feeds them from the top's own chain.
 - The commit sweep (`+test=creset_sweep`) runs with no cell delays, so each synchronizer takes exactly two
-  edges, and it sweeps swap commits only, at one phase between the clocks.
+  edges, and it sweeps swap commits only. Sign-off runs it at one phase between the clocks (1.0 and 2.0 ns);
+  `make clock-ratios` runs it at five other clock pairs, where the phase walks, but not at gate level.
+- The top bench counts the compute reset's crossing exactly for CRST, ABORTED, RSTDET and the responses of
+  accesses, but accepts either value for a commit's completion, PENDING and COPY in the cycles before CRST
+  rises, and for SYNCED and COPY while the read-back runs. Its sweeps read a fixed number of transfers (36
+  for the commit sweep, 40 for RSTDET), which bounds the CRST window that they can follow. At 0.833 ns the
+  simulator's 1 ps step makes the compute period 0.834 ns.
 - In release 1.0 a compute reset shorter than a few `hclk` cycles shows CRST = 1 in `STATUS` for only 4 or
   5 reads, and leaves no lasting flag unless a commit was pending. Release 1.1 adds RSTDET for this. RSTDET
   still misses a compute reset whose CRST window lies wholly inside a fabric reset, since the fabric reset
   clears it, so software commits again after every fabric reset.
-- The bench allows twelve runs, which release 1.0 uses, so RSTDET's own run (`+test=rstdet`) is an extra
-  bench of the ECO's configuration. Sign-off simulates it on the RTL only and does not count it at a
-  release. `make eco-gates` runs it on the routed netlists, without cell delays. The main runs check RSTDET
-  in every `STATUS` read, at RTL and on the netlists.
+- Sign-off runs the benches at `clk` 1.0 ns and `hclk` 2.0 ns only. The other clock pairs of
+  `make clock-ratios` are simulated on the RTL, not on the netlists, and no layout is timed at a faster
+  compute clock.
 - Tiles 6 and 7 are named `tile_6.u_tile_6` and `tile_7.u_tile_7`, because they sit in generate blocks
   that `CANDIDATES` switches.
 
@@ -128,10 +137,19 @@ Open items and known weaknesses:
 |---|---|---|---|---|
 | 1.0 | 6b2e17d | [signoff-clean-1](runs/signoff-clean-1.rst), from a clean checkout of 5993004, 59 minutes | [release-1](runs/release-1.rst), `make release` on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, both also under `--release` |
 | 1.1 | 471af45 | [signoff-clean-2](runs/signoff-clean-2.rst), from a clean checkout of 1a16049, 59 minutes | [release-2](runs/release-2.rst), the release bars of all three on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, all also under `--release` |
+| 1.1, benches of 0ed755b | 0ed755b | [signoff-clean-3](runs/signoff-clean-3.rst), from a clean checkout of 0ed755b, 48 minutes | [release-3](runs/release-3.rst), the release bars of all three on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, all also under `--release`, record unchanged |
 
 Each release is named by its commit on main. Commit 6b2e17d holds the sources of the first clean run with
 the figures that it recorded, and commit 471af45 those of the second with the ECO's recorded figures.
-The commits after each change documents and run records only.
+The commits after each change documents and run records only, except the benches: from commit eba63f0 the
+top's bench draws the fabric clock at its own period and runs RSTDET's cases inside `creset`, and commit
+0ed755b adds held accesses against a compute reset ([runs/clock-ratios-1.rst](runs/clock-ratios-1.rst)).
+No RTL, constraint, layout script or view changed with them. The third clean run, from 0ed755b, rebuilt
+every level with the same figures (sign-off's `record` check passed at each level), the tile's views equal
+the committed ones byte for byte, and the layout pictures have the same pixels. The tops' files could not be
+compared byte for byte with the builds of 471af45, which are gone; their figures and pictures were. The
+layouts and views of release 1.1 stand as released at 471af45, and the figures in this README now come from
+0ed755b.
 
 ## Hand-off views
 
@@ -153,13 +171,16 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts |
-| `make signoff` | every level from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts, then the ECO of release 1.1 with its whole sign-off and the scripts on its layout (59 minutes on 8 threads in runs/signoff-clean-2.rst) |
+| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the benches at other clock ratios and their faulty copies, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts |
+| `make signoff` | every level from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts, then the ECO of release 1.1 with its whole sign-off and the scripts on its layout (48 minutes on 8 threads in runs/signoff-clean-3.rst) |
 | `make release` | the release bars of both levels and of the ECO on the build that `make signoff` left |
 | `make handoff` | the hand-off views of both releases under `build/handoff/` and `build/handoff-1.0/` |
 | `make tile-final`, `make top-final`, `make eco` | one level from RTL to GDS, or the ECO on the routed top |
 | `make tile-signoff`, `make top-signoff`, `make eco-signoff` | the whole sign-off of one level or of the ECO |
-| `make eco-checks`, `make eco-gates` | the project's scripts on the ECO layout, and the ECO's own run on its routed netlists |
+| `make eco-checks`, `make eco-gates` | the project's scripts on the ECO layout, and the `creset` run with RSTDET's cases on its routed netlists |
+| `make clock-ratios` | the top bench of release 1.1 at six `clk`/`hclk` pairs, of release 1.0 at two, and the tile's bench at three compute periods (117 runs, 8 s on 4 processes in runs/clock-ratios-1.rst) |
+| `make clock-ratios-faults` | four faulty copies (a bench with `hclk` tied to the compute period, three faults of the RTL between the clocks), each of which must fail `make clock-ratios` |
+| `make clock-ratios-2to1` | the same RTL faults under release 1.1's bench as released, with `hclk` at twice the compute period, reported caught or not |
 
 Results are written under `build/`, which may be a link to a cache folder. Run
 records are in [runs/](runs/README.rst).
