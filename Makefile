@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
 include tests/ratios/ratios.mk
+include flow/grade/grade.mk
 
 TILE := build/tile
 TILE_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_step.sv rtl/dm_tile.sv
@@ -220,12 +221,14 @@ check-floorplan-ci: $(TOP)/place.def $(TILE)/place.def flow/check_floorplan.py
 POWER ?= build/power
 POWER_LIBS = $(shell echo 'source flow/common/kit.tcl; puts [kit_libs TT]' | tclsh)
 POWER_NETLISTS := $(POWER)/dm_tile.v $(POWER)/gokarna_dm.v
-POWER_VIEWS := checks/power.tcl $(POWER_NETLISTS) $(POWER)/gokarna_dm.spef $(POWER)/dm_tile.spef sdc/gokarna_dm.sdc
+POWER_VIEWS := checks/power.tcl $(POWER_NETLISTS) $(POWER)/gokarna_dm.spef $(POWER)/dm_tile.spef $(CHECK_SDC)
 power_activity = python3 checks/power_activity.py $(addprefix --netlist ,$(POWER_NETLISTS)) --liberty $(POWER_LIBS) \
   --models sim/fakeregfile_128x64.sv --simulate "$(SIMULATE_THREADED)" \
   --activity "$(call ACTIVITY,{saif},{scope},{from_ps},{to_ps})"
 power_env = NETLIST_DIR=$(POWER) TOP_SPEF=$(POWER)/gokarna_dm.spef TILE_SPEF=$(POWER)/dm_tile.spef \
-  SDC_FILE=sdc/gokarna_dm.sdc
+  SDC_FILE=$(CHECK_SDC)
+# the compute period of the bench's power runs: 1 ns, or the grade's 0.833 ns
+POWER_PERIOD ?= 1
 BENCH ?= tb/gokarna_dm_ref_pkg.sv tb/gokarna_dm_tb.sv
 power_run_full := +test=workload
 power_run_quarter := +test=quarter
@@ -241,7 +244,7 @@ $(POWER)/gokarna_dm.v: checks/write_netlist.tcl $(CHECK_TOP)/final.odb
 	cp $(CHECK_TOP)/final.spef $(POWER)/gokarna_dm.spef
 $(POWER)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 	mkdir -p $(@D)
-	$(call logged,BUILD_DIR=$(TILE) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(POWER)/write_tile.log)
+	$(call logged,BUILD_DIR=$(TILE_FINAL_DIR) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(POWER)/write_tile.log)
 	cp $(TILE_FINAL).spef $(POWER)/dm_tile.spef
 $(POWER)/%.spef: $(POWER)/%.v ;
 
@@ -249,7 +252,7 @@ $(POWER)/%.spef: $(POWER)/%.v ;
 $(POWER)/bench/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) sim/fakeregfile_128x64.sv $(BENCH)
 	mkdir -p $(@D)
 	$(call logged,$(power_activity) --bench $(BENCH) --top gokarna_dm_tb \
-	  --scope gokarna_dm_tb.dut $(foreach run,full quarter idle,--run "$(run)=$(power_run_$(run)) +period_ns=1") \
+	  --scope gokarna_dm_tb.dut $(foreach run,full quarter idle,--run "$(run)=$(power_run_$(run)) +period_ns=$(POWER_PERIOD)") \
 	  --work $(@D),$(@D)/activity.log)
 	grep -E '^(power_activity|PASS)' $(@D)/activity.log
 	touch $@
@@ -283,7 +286,7 @@ shift-power: $(POWER)/shift.rpt $(POWER)/full.rpt
 power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	$(EXPECT) fail power-activity-bad-run $(POWER)/scripts/activity_bad_run.log 'run bad .* did not pass' \
 	  $(power_activity) --bench $(BENCH) --top gokarna_dm_tb \
-	  --scope gokarna_dm_tb.dut --run "bad=+test=nosuch +period_ns=1" --work $(POWER)/scripts/activity_bad_run
+	  --scope gokarna_dm_tb.dut --run "bad=+test=nosuch +period_ns=$(POWER_PERIOD)" --work $(POWER)/scripts/activity_bad_run
 	$(EXPECT) fail power-bad-scope $(POWER)/scripts/power_bad_scope.log 'no pin took its activity' \
 	  env $(power_env) DM_MODE=func SAIF=$(POWER)/bench/idle.saif SAIF_SCOPE=gokarna_dm_tb POWER_RUN=idle \
 	  POWER_REPORT=$(POWER)/scripts/bad_scope.rpt $(LAYOUT) checks/power.tcl

@@ -48,24 +48,66 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # pins on the south edge, which faces the spine: inputs west of the middle, outputs east of it, and the clock
-# at the middle for the tree
-set middle [expr {$die_width / 2}]
-set inputs {}
-set outputs {}
-foreach term [[ord::get_db_block] getBTerms] {
-  set name [$term getName]
-  if {[$term getSigType] in {POWER GROUND} || $name eq "clk"} {
-    continue
+# at the middle for the tree. A build that must keep a released footprint (the 1200 MHz grade) gives
+# TILE_PINS_LEF, and each signal pin then takes its layer, place and size from that abstract.
+proc place_pins_from_lef {path} {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pin ""
+  set layer ""
+  set placed {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1] }
+      USE { if {[lindex $words 1] in {POWER GROUND}} { set pin "" } }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne ""} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+          lappend placed $pin
+          set pin ""
+        }
+      }
+      END { if {[lindex $words 1] eq $pin} { set pin "" } }
+    }
   }
-  if {[$term getIoType] eq "OUTPUT"} {
-    lappend outputs $name
-  } else {
-    lappend inputs $name
+  set signals {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      lappend signals [$term getName]
+    }
   }
+  if {[lsort $placed] ne [lsort $signals]} {
+    error "pins of $path: [llength $placed] placed, the tile has [llength $signals] signal pins"
+  }
+  puts "floorplan: [llength $placed] pins placed as $path has them"
 }
-set_io_pin_constraint -pin_names $inputs -region bottom:2-[expr {$middle - 1}]
-set_io_pin_constraint -pin_names $outputs -region bottom:[expr {$middle + 1}]-[expr {$die_width - 2}]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-place_pins -hor_layers M4 -ver_layers M5
+
+if {[info exists ::env(TILE_PINS_LEF)]} {
+  place_pins_from_lef $::env(TILE_PINS_LEF)
+} else {
+  set middle [expr {$die_width / 2}]
+  set inputs {}
+  set outputs {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND} || $name eq "clk"} {
+      continue
+    }
+    if {[$term getIoType] eq "OUTPUT"} {
+      lappend outputs $name
+    } else {
+      lappend inputs $name
+    }
+  }
+  set_io_pin_constraint -pin_names $inputs -region bottom:2-[expr {$middle - 1}]
+  set_io_pin_constraint -pin_names $outputs -region bottom:[expr {$middle + 1}]-[expr {$die_width - 2}]
+  set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
+  place_pins -hor_layers M4 -ver_layers M5
+}
 
 save_stage floorplan

@@ -9,9 +9,11 @@ TOP_NETLIST ?= $(TOP)/synth/gokarna_dm.v
 TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(TILE_VIEWS)/dm_tile.lef $(TILE_VIEWS)/dm_tile_SS.lib
 top_env = BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS) NETLIST=$(TOP_NETLIST) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
 
-# the top whose final layout the project's checks read: release 1.0's, or the ECO's (CHECK_TOP=build/eco)
+# the top whose final layout the project's checks read: release 1.0's, the ECO's (CHECK_TOP=build/eco) or the
+# 1200 MHz grade's (CHECK_TOP=build/top_1200 with CHECK_SDC=sdc/gokarna_dm_1200.sdc)
 CHECK_TOP ?= $(TOP)
-check_env = BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TILE_VIEWS) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
+CHECK_SDC ?= sdc/gokarna_dm.sdc
+check_env = BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TILE_VIEWS) SDC_FILE=$(CHECK_SDC) DM_MODE=func
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-stitch top-chains top-cts top-route top-final \
   top-signoff flat-timing ci-top check-floorplan clock-crossings port-timing
@@ -47,7 +49,8 @@ $(TOP)/place.odb: flow/top/place.tcl $(TOP)/global_place.odb sdc/gokarna_dm.sdc 
 	$(call logged,$(top_env) $(LAYOUT) $<,$(TOP)/place.log)
 
 # scan chains through the tiles, stitched by placement against the tile's own chains
-TILE_FINAL := build/tile/final
+TILE_FINAL ?= build/tile/final
+TILE_FINAL_DIR = $(patsubst %/,%,$(dir $(TILE_FINAL)))
 $(TOP)/stitch.odb: flow/top/stitch.tcl $(TOP)/place.odb $(TILE_FINAL).def $(TOP_SESSION)
 	$(call logged,$(top_env) TILE_DEF=$(TILE_FINAL).def $(LAYOUT) $<,$(TOP)/stitch.log)
 
@@ -121,13 +124,13 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 # flat timing over the top and every tile from their routed netlists and extractions, a session for each mode and
 # corner; FLAT_SDC names another constraints file for a trial
 FLAT ?= $(TOP)/flat
-FLAT_SDC ?= sdc/gokarna_dm.sdc
+FLAT_SDC ?= $(CHECK_SDC)
 $(FLAT)/gokarna_dm.v: checks/write_netlist.tcl $(CHECK_TOP)/final.odb
 	mkdir -p $(@D)
 	$(call logged,BUILD_DIR=$(CHECK_TOP) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(FLAT)/write_top.log)
 $(FLAT)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 	mkdir -p $(@D)
-	$(call logged,BUILD_DIR=build/tile STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(FLAT)/write_tile.log)
+	$(call logged,BUILD_DIR=$(TILE_FINAL_DIR) STAGE=final NETLIST_OUT=$@ $(LAYOUT) $<,$(FLAT)/write_tile.log)
 flat-timing: checks/flat_timing.tcl $(FLAT)/gokarna_dm.v $(FLAT)/dm_tile.v $(CHECK_TOP)/final.spef $(TILE_FINAL).spef
 	status=0; for scene in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${scene%:*}; corner=$${scene#*:}; log=$(FLAT)/$${mode}_$$corner.log; \
@@ -148,20 +151,20 @@ top-views: $(TOP)/views/gokarna_dm.lef $(TOP)/views/gokarna_dm_SS.lib $(TOP)/vie
 # session of its own; the case without the lockup's bound must fail
 CROSSINGS ?= $(TOP)/crossings
 crossings_env = $(check_env) STAGE=final DM_MODE=func
-clock-crossings: checks/clock_crossings.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
+clock-crossings: checks/clock_crossings.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef $(CHECK_SDC) $(TOP_SESSION)
 	mkdir -p $(CROSSINGS)
 	status=0; for corner in SS FF; do \
 	  $(crossings_env) CORNER=$$corner $(LAYOUT) $< > $(CROSSINGS)/func_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(synchronous|FIGURE|PASS|FAIL)' $(CROSSINGS)/func_$$corner.log || { tail -n 5 $(CROSSINGS)/func_$$corner.log; status=1; }; \
 	done; exit $$status
-	sed '/-from $$hclk_lockups/d' sdc/gokarna_dm.sdc > $(CROSSINGS)/unbounded_lockup.sdc
+	sed '/-from $$hclk_lockups/d' $(CHECK_SDC) > $(CROSSINGS)/unbounded_lockup.sdc
 	$(EXPECT) fail crossings-unbounded-lockup $(CROSSINGS)/unbounded_lockup.log 'synchronous hold hclk -> clk: u_scan_lockup_hclk' \
 	  env $(crossings_env) SDC_FILE=$(CROSSINGS)/unbounded_lockup.sdc CORNER=FF $(LAYOUT) $<
 
 # insertion delay, skew and slack at the registers behind each port group, for the integration notes; a report,
 # each corner in a session of its own
 PORTS ?= $(TOP)/ports
-port-timing: checks/port_timing.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef sdc/gokarna_dm.sdc $(TOP_SESSION)
+port-timing: checks/port_timing.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.spef $(CHECK_SDC) $(TOP_SESSION)
 	mkdir -p $(PORTS)
 	for corner in SS FF; do \
 	  $(check_env) STAGE=final CORNER=$$corner $(LAYOUT) $< > $(PORTS)/func_$$corner.log 2>&1 || { tail -n 5 $(PORTS)/func_$$corner.log; exit 1; }; \

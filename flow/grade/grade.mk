@@ -1,0 +1,191 @@
+# Release 1.2: the 1200 MHz speed grade of both levels. The same function as release 1.1 at a compute clock of
+# 833 ps, in the outline, pins and latency of the 1.0 GHz block. Its builds have folders of their own, and the
+# hardened tile keeps the module name dm_tile, with its grade views in views/1200/.
+
+GRADE_TILE := build/tile_1200
+GRADE_TOP := build/top_1200
+GRADE_VIEWS := views/1200
+GRADE_SDC := sdc/dm_tile_1200.sdc sdc/gokarna_dm_1200.sdc
+
+.PHONY: grade-sdc grade-sdc-check grade-tile-synth grade-tile-place grade-tile-final grade-tile-views \
+  grade-tile-handoff grade-tile-signoff
+
+# the grade's constraints, generated from the 1.0 GHz files and committed; grade-sdc-check fails where a
+# committed file differs from what the generator gives
+sdc/%_1200.sdc: sdc/%.sdc flow/grade/grade_sdc.sh
+	flow/grade/grade_sdc.sh $< > $@
+grade-sdc: $(GRADE_SDC)
+grade-sdc-check:
+	status=0; for name in dm_tile gokarna_dm; do \
+	  flow/grade/grade_sdc.sh sdc/$$name.sdc | cmp -s - sdc/$${name}_1200.sdc \
+	    && echo "PASS grade-sdc: sdc/$${name}_1200.sdc" \
+	    || { echo "FAIL grade-sdc: sdc/$${name}_1200.sdc differs from flow/grade/grade_sdc.sh sdc/$$name.sdc"; status=1; }; \
+	done; exit $$status
+
+# the tile: the stages of the 1.0 GHz tile (the pattern rules of the Makefile) in a folder of their own
+$(GRADE_TILE)/%: DESIGN = dm_tile
+$(GRADE_TILE)/%: SDC = sdc/dm_tile_1200.sdc
+
+$(GRADE_TILE)/synth/netlist.done: $(TILE_RTL) sdc/dm_tile_1200.sdc tools/synth.tcl flow/common/kit.tcl
+	mkdir -p $(@D)
+	$(call logged,$(SYNTHESIZE) dm_tile sdc/dm_tile_1200.sdc $(@D) $(TILE_RTL),$(@D)/synth.log)
+	cp sdc/dm_tile_1200.sdc $(@D)/dm_tile.sdc
+	touch $@
+
+# the floorplan of the 1.0 GHz tile with every signal pin where release 1.0's abstract has it
+$(GRADE_TILE)/floorplan.odb: flow/tile/floorplan.tcl $(GRADE_TILE)/synth/netlist.done views/dm_tile.lef $(SESSION)
+	$(call logged,DESIGN=dm_tile BUILD_DIR=$(GRADE_TILE) SDC_FILE=sdc/dm_tile_1200.sdc NETLIST=$(GRADE_TILE)/synth/dm_tile.v \
+	  TILE_PINS_LEF=views/dm_tile.lef $(LAYOUT) $<,$(GRADE_TILE)/floorplan.log)
+
+grade-tile-synth: $(GRADE_TILE)/synth/netlist.done
+grade-tile-place: $(GRADE_TILE)/reports/place/summary.rpt
+grade-tile-final: $(GRADE_TILE)/final.gds $(GRADE_TILE)/reports/final/timing.done doc/images/dm_tile_1200.png
+
+# the grade tile's abstract and timing views, each corner in a session of its own; the grade's top reads the
+# committed copies in views/1200, and sign-off's rebuilt check compares the two
+$(GRADE_TILE)/views/dm_tile.lef: $(GRADE_TILE)/views/dm_tile_SS.lib ;
+$(GRADE_TILE)/views/dm_tile_%.lib: flow/tile/views.tcl $(GRADE_TILE)/final.odb $(GRADE_TILE)/final.spef sdc/dm_tile_1200.sdc $(SESSION)
+	mkdir -p $(@D)
+	$(call logged,DESIGN=dm_tile BUILD_DIR=$(GRADE_TILE) SDC_FILE=sdc/dm_tile_1200.sdc CORNER=$* TIMING_VIEWS=1 $(LAYOUT) $<,$(@D)/views_$*.log)
+	sed -i '1{/generated-by:/d}' $@ $(if $(filter SS,$*),$(@D)/dm_tile.lef)
+GRADE_TILE_VIEWS := $(GRADE_TILE)/views/dm_tile.lef $(GRADE_TILE)/views/dm_tile_SS.lib $(GRADE_TILE)/views/dm_tile_TT.lib \
+  $(GRADE_TILE)/views/dm_tile_FF.lib
+grade-tile-views: $(GRADE_TILE_VIEWS)
+grade-tile-handoff: $(GRADE_TILE_VIEWS)
+	mkdir -p $(GRADE_VIEWS)
+	cp $^ $(GRADE_VIEWS)/
+
+doc/images/dm_tile_1200.png: flow/tile/image.tcl $(GRADE_TILE)/final.def
+	$(call logged,BUILD_DIR=$(GRADE_TILE) STAGE=final $(PICTURE) $<,$(GRADE_TILE)/image_final.log)
+	mkdir -p $(@D)
+	magick $(GRADE_TILE)/reports/final.png -resize 1000x -colors 32 $@
+
+GRADE_TILE_SIGNOFF_OUT ?= $(GRADE_TILE)/signoff-full
+grade-tile-signoff: $(GRADE_TILE)/final.def $(GRADE_TILE)/final.gds
+	signoff run signoff/dm_tile_1200.toml -j $(THREADS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(GRADE_SIGNOFF_FLAGS) \
+	  --out $(GRADE_TILE_SIGNOFF_OUT) > $(GRADE_TILE_SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(GRADE_TILE_SIGNOFF_OUT).log; exit $$status
+
+# the top: release 1.1's sources (the frozen RTL with eco/rtl.patch, as make eco-src applies it), synthesized
+# at the grade's period with the grade tile's views, and laid out by the stages of the 1.0 GHz top
+GRADE_TOP_RTL := $(ECO_RTL)
+GRADE_TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(GRADE_VIEWS)/dm_tile_SS.lib
+GRADE_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(GRADE_VIEWS)/dm_tile.lef \
+  $(GRADE_VIEWS)/dm_tile_SS.lib sdc/gokarna_dm_1200.sdc
+grade_top_env = BUILD_DIR=$(GRADE_TOP) TILE_VIEWS=$(GRADE_VIEWS) NETLIST=$(GRADE_TOP)/synth/gokarna_dm.v \
+  SDC_FILE=sdc/gokarna_dm_1200.sdc DM_MODE=func
+
+.PHONY: grade-top-synth grade-top-place grade-top-final grade-top-signoff grade-top-views
+
+$(GRADE_TOP)/synth/gokarna_dm.v: $(ECO_SRC)/applied sdc/gokarna_dm_1200.sdc tools/synth.tcl flow/common/kit.tcl \
+  $(GRADE_VIEWS)/dm_tile_SS.lib
+	mkdir -p $(@D)
+	$(call logged,DM_MODE=func MACRO_LIBS="$(GRADE_TOP_MACRO_LIBS)" $(SYNTHESIZE) gokarna_dm sdc/gokarna_dm_1200.sdc $(@D) $(GRADE_TOP_RTL),$(@D)/synth.log)
+
+$(GRADE_TOP)/floorplan.odb: flow/top/floorplan.tcl $(GRADE_TOP)/synth/gokarna_dm.v $(GRADE_TOP_SESSION)
+	mkdir -p $(GRADE_TOP)/reports
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/floorplan.log)
+$(GRADE_TOP)/pdn.odb: flow/top/pdn.tcl $(GRADE_TOP)/floorplan.odb $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/pdn.log)
+$(GRADE_TOP)/scan_swap.odb: flow/top/scan_swap.tcl $(GRADE_TOP)/pdn.odb $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/scan_swap.log)
+$(GRADE_TOP)/global_place.odb: flow/top/global_place.tcl $(GRADE_TOP)/scan_swap.odb $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/global_place.log)
+$(GRADE_TOP)/place.odb: flow/top/place.tcl $(GRADE_TOP)/global_place.odb $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/place.log)
+$(GRADE_TOP)/stitch.odb: flow/top/stitch.tcl $(GRADE_TOP)/place.odb $(GRADE_TILE)/final.def $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) TILE_DEF=$(GRADE_TILE)/final.def $(LAYOUT) $<,$(GRADE_TOP)/stitch.log)
+$(GRADE_TOP)/cts.odb: flow/top/cts.tcl $(GRADE_TOP)/stitch.odb $(GRADE_TOP_SESSION) $(GRADE_VIEWS)/dm_tile_FF.lib
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/cts.log)
+$(GRADE_TOP)/route.odb: flow/top/route.tcl $(GRADE_TOP)/cts.odb $(GRADE_TOP_SESSION) $(GRADE_VIEWS)/dm_tile_FF.lib
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/route.log)
+$(GRADE_TOP)/eco.odb: flow/top/eco.tcl $(GRADE_TOP)/route.odb $(GRADE_TOP_SESSION) $(GRADE_VIEWS)/dm_tile_FF.lib
+	$(call logged,$(grade_top_env) $(LAYOUT) $<,$(GRADE_TOP)/eco.log)
+$(GRADE_TOP)/final.odb: flow/top/finish.tcl $(GRADE_TOP)/eco.odb $(GRADE_TILE)/final.gds $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) TILE_GDS=$(GRADE_TILE)/final.gds $(LAYOUT) $<,$(GRADE_TOP)/finish.log)
+$(GRADE_TOP)/route.spef: $(GRADE_TOP)/route.odb ;
+$(GRADE_TOP)/eco.spef: $(GRADE_TOP)/eco.odb ;
+$(GRADE_TOP)/final.def $(GRADE_TOP)/final.gds $(GRADE_TOP)/final.spef: $(GRADE_TOP)/final.odb ;
+$(GRADE_TOP)/%.def: $(GRADE_TOP)/%.odb ;
+
+$(GRADE_TOP)/reports/%/timing.done: flow/top/report.tcl $(GRADE_TOP)/%.spef $(GRADE_TOP_SESSION)
+	for scene in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${scene%:*}; corner=$${scene#*:}; \
+	  $(call logged,$(grade_top_env) STAGE=$* DM_MODE=$$mode CORNER=$$corner $(LAYOUT) $<,$(GRADE_TOP)/report_$*_$${mode}_$$corner.log); \
+	done; touch $@
+$(GRADE_TOP)/reports/%/summary.rpt: flow/top/report.tcl $(GRADE_TOP)/%.odb $(GRADE_TOP_SESSION)
+	$(call logged,$(grade_top_env) STAGE=$* $(LAYOUT) $<,$(GRADE_TOP)/report_$*.log)
+$(GRADE_TOP)/reports/%.png: flow/top/image.tcl $(GRADE_TOP)/%.def flow/top/load.tcl
+	$(call logged,$(grade_top_env) STAGE=$* $(PICTURE) $<,$(GRADE_TOP)/image_$*.log)
+doc/images/gokarna_dm_1200.png: $(GRADE_TOP)/reports/final.png
+	mkdir -p $(@D)
+	magick $< -resize 1200x -colors 32 $@
+
+grade-top-synth: $(GRADE_TOP)/synth/gokarna_dm.v
+grade-top-place: $(GRADE_TOP)/reports/place/summary.rpt $(GRADE_TOP)/reports/place.png
+grade-top-final: $(GRADE_TOP)/final.gds $(GRADE_TOP)/reports/final/timing.done doc/images/gokarna_dm_1200.png
+
+GRADE_TOP_SIGNOFF_OUT ?= $(GRADE_TOP)/signoff-full
+grade-top-signoff: $(GRADE_TOP)/final.def $(GRADE_TOP)/final.gds
+	signoff run signoff/gokarna_dm_1200.toml -j $(THREADS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(GRADE_SIGNOFF_FLAGS) \
+	  --out $(GRADE_TOP_SIGNOFF_OUT) > $(GRADE_TOP_SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(GRADE_TOP_SIGNOFF_OUT).log; exit $$status
+
+# the grade top's views for chip integration, each corner in a session of its own
+$(GRADE_TOP)/views/gokarna_dm.lef: $(GRADE_TOP)/views/gokarna_dm_SS.lib ;
+$(GRADE_TOP)/views/gokarna_dm_%.lib: flow/top/views.tcl $(GRADE_TOP)/final.odb $(GRADE_TOP)/final.spef $(GRADE_TOP_SESSION)
+	mkdir -p $(@D)
+	$(call logged,$(grade_top_env) CORNER=$* TIMING_VIEWS=1 $(LAYOUT) $<,$(@D)/views_$*.log)
+	sed -i '1{/generated-by:/d}' $@ $(if $(filter SS,$*),$(@D)/gokarna_dm.lef)
+grade-top-views: $(GRADE_TOP)/views/gokarna_dm.lef $(GRADE_TOP)/views/gokarna_dm_SS.lib \
+  $(GRADE_TOP)/views/gokarna_dm_TT.lib $(GRADE_TOP)/views/gokarna_dm_FF.lib
+
+# the project's checks on the grade
+.PHONY: grade-tile-checks grade-tile-scan-flush grade-tile-equiv grade-top-chains grade-vt grade-checks grade-signoff \
+  grade-release
+
+# gating share, Vt mix and chains of the placed grade tile, its chains flushed at 100 MHz, and its netlist after
+# global placement proved equal to the RTL
+GRADE_TILE_CHECKS := $(GRADE_TILE)/checks
+GRADE_TILE_EQUIV := $(GRADE_TILE)/equiv
+$(GRADE_TILE)/place.def: $(GRADE_TILE)/place.odb ;
+$(GRADE_TILE_CHECKS)/place.v: checks/write_netlist.tcl $(GRADE_TILE)/place.odb
+	mkdir -p $(@D)
+	$(call logged,BUILD_DIR=$(GRADE_TILE) STAGE=place NETLIST_OUT=$@ $(LAYOUT) $<,$(GRADE_TILE_CHECKS)/write_netlist.log)
+grade-tile-checks: $(GRADE_TILE_CHECKS)/place.v $(GRADE_TILE)/place.def
+	python3 checks/gating.py $(GRADE_TILE_CHECKS)/place.v --liberty $(KIT_SS_LIBS)
+	python3 checks/vt_mix.py $(GRADE_TILE)/place.def
+	python3 checks/chains.py $(GRADE_TILE)/place.def --liberty $(KIT_SS_LIBS) --chains 2
+grade-tile-scan-flush: $(GRADE_TILE_CHECKS)/place.v
+	python3 checks/scan_flush.py $< --liberty $(KIT_SS_LIBS) --work $(GRADE_TILE)/scan_flush --clock clk --chains 2 \
+	  --jobs $(THREADS)
+$(GRADE_TILE_EQUIV)/global_place.v: checks/write_netlist.tcl $(GRADE_TILE)/global_place.odb
+	mkdir -p $(@D)
+	$(call logged,BUILD_DIR=$(GRADE_TILE) STAGE=global_place DROP_PORTS=scan_out NETLIST_OUT=$@ $(LAYOUT) $<,$(GRADE_TILE_EQUIV)/write_netlist.log)
+$(GRADE_TILE_EQUIV)/verdict.txt: $(GRADE_TILE_EQUIV)/global_place.v $(GRADE_TILE)/synth/netlist.done $(TILE_RTL) \
+  sdc/dm_tile_1200.sdc tools/equiv.sh tools/equiv_stages.tcl tools/equiv_dm_tile.yaml
+	$(EQUIV_PROVE) $(GRADE_TILE_EQUIV) dm_tile sdc/dm_tile_1200.sdc $< $(GRADE_TILE)/synth/dm_tile.v $(TILE_RTL) > $@.log 2>&1; \
+	  status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
+grade-tile-equiv: $(GRADE_TILE_EQUIV)/verdict.txt
+
+# the sixteen chains of the routed grade top through the grade tile's own, and the Vt mix of the top alone and
+# of the whole block with the eight tiles
+grade-top-chains: $(GRADE_TOP)/final.def $(GRADE_TILE)/final.def
+	python3 checks/chains.py $(GRADE_TOP)/final.def --liberty $(KIT_SS_LIBS) \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 16 --block dm_tile=$(GRADE_TILE)/final.def
+grade-vt: $(GRADE_TOP)/final.def $(GRADE_TILE)/final.def
+	python3 checks/vt_mix.py $(GRADE_TILE)/final.def
+	python3 checks/vt_mix.py $(GRADE_TOP)/final.def
+	python3 checks/vt_mix.py $(GRADE_TOP)/final.def --block dm_tile=$(GRADE_TILE)/final.def
+
+# the checks of the top on the grade's layout, constraints, tile, bench period and RTL (release 1.1's)
+GRADE_CHECKS = CHECK_TOP=$(GRADE_TOP) CHECK_SDC=sdc/gokarna_dm_1200.sdc TILE_FINAL=$(GRADE_TILE)/final \
+  TILE_VIEWS=$(GRADE_VIEWS) FLAT=$(GRADE_TOP)/flat POWER=$(GRADE_TOP)/power POWER_PERIOD=0.833 \
+  CROSSINGS=$(GRADE_TOP)/crossings PORTS=$(GRADE_TOP)/ports RESET_X=$(GRADE_TOP)/reset_x \
+  RESET_X_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_RTL))" BENCH="$(ECO_BENCH)"
+grade-checks: $(ECO_SRC)/applied
+	$(MAKE) grade-sdc-check
+	$(MAKE) grade-tile-checks grade-tile-scan-flush grade-tile-equiv
+	$(MAKE) grade-top-chains grade-vt
+	$(MAKE) check-floorplan clock-crossings port-timing flat-timing reset-x $(GRADE_CHECKS)
+	$(MAKE) power-ratios shift-power $(GRADE_CHECKS)

@@ -1,0 +1,50 @@
+# Release 1.2: the 1200 MHz speed grade of the tile (make grade-tile-final), built apart in build/tile_1200
+include = "signoff/dm_tile_1200.limits.toml"
+design = "designs/dm_tile_1200.json"
+
+[files]
+synth = "build/tile_1200/synth/dm_tile.v"
+def = "build/tile_1200/final.def"
+gds = "build/tile_1200/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/dm_tile_1200.sdc"]
+vars = { DM_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dm_tile_1200.sdc"]
+vars = { DM_MODE = "shift" }
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["*u_lockup*"]
+reason = "a lockup latch ends each scan chain on its launching clock"
