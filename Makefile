@@ -7,7 +7,6 @@ include tools/tools.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
 include tests/ratios/ratios.mk
-include flow/grade/grade.mk
 
 TILE := build/tile
 TILE_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_step.sv rtl/dm_tile.sv
@@ -310,12 +309,14 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
+	$(MAKE) grade-signoff
 
 # the release bars of both levels on the build that make signoff left, each run compared with runs/signoff.csv
 release:
 	$(MAKE) tile-signoff TILE_SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(TILE)/signoff-release
 	$(MAKE) top-signoff TOP_SIGNOFF_FLAGS=--release TOP_SIGNOFF_OUT=$(TOP)/signoff-release
 	$(MAKE) eco-release
+	$(MAKE) grade-release
 
 # Hand-off views of both levels: GDS, abstract, timing views at each corner, the routed netlist with its scan
 # flops and lockups, and the extraction and the constraints of each mode and corner as sign-off read them, which
@@ -353,3 +354,7 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	  > $(HANDOFF)/changed-from-1.0.txt
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files of release 1.1 in $(HANDOFF)," \
 	  "$$(wc -l < $(HANDOFF)/changed-from-1.0.txt) changed from release 1.0 ($(HANDOFF_1V0))"
+	$(MAKE) grade-handoff
+
+# release 1.2, the 1200 MHz speed grade; read last, since it takes the hand-off's definitions above
+include flow/grade/grade.mk

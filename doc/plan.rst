@@ -810,3 +810,77 @@ Project scripts cover the scan shift simulation, a four-state simulation in
 which no control output is unknown after reset, flat timing, clock-gate
 coverage, the Vt mix, the power ratios, utilization, channels, chain balance
 and lockups.
+
+1200 MHz speed grade
+--------------------
+
+Release 1.2 is a second speed grade of the same block: the function of release
+1.1 (the frozen RTL with ``eco/rtl.patch``), ``CANDIDATES`` 8, a latency of 49
+cycles and one block per cycle, at a compute clock of 833 ps. Everything else is
+as at 1.0 GHz: the fabric clock at 2.0 ns with 60 and 8 ps of uncertainty, the
+shift clocks at 10 ns, the index input delay of 450 ps and the output delay of
+400 ps as absolute times (so the time inside the block shrinks by 167 ps), the
+AHB-Lite budgets of 1.0 ns, the frozen outlines, the pins and pin order of both
+levels, the tile placement and channels, the Vt, power, gating, IR, layer and
+scan limits. A chip can take either grade without changing its floorplan, its
+FEC framing or its software. The 1.0 GHz block stays as released and buildable;
+the grade is built beside it (``make grade-signoff``) in folders of its own
+(``build/tile_1200``, ``build/top_1200``), and the grade tile, whose module is
+still ``dm_tile``, hands its views to the grade top in ``views/1200``. Its
+constraints are the 1.0 GHz files with the compute period changed
+(``flow/grade/grade_sdc.sh`` writes ``sdc/dm_tile_1200.sdc`` and
+``sdc/gokarna_dm_1200.sdc``).
+
+Starting point. ``make grade-baseline`` times release 1.0's own layouts under the
+grade's constraints at SS. The tile misses by 144.2 ps placed and 132.3 ps
+routed (total -36.3 ns over its endpoints). Its worst routed paths lie in stage 3
+of the steps (``r_s2`` to ``r_out`` and ``m_out``: the three compares, the label
+select and the subtracts), 22 cells deep and mostly x1 LVT (AO32, AO221, AO21,
+OA21, two FA), with the stage-2 prefix products a few ps behind; the launch clock
+of the worst path arrives 27.5 ps after its capture clock, because each stage's
+registers hang behind a clock gate. The top misses by 7.0 ps placed and 28.8 ps
+routed (total -0.9 ns), on the paths from the column energies through the
+compare and the label select to ``out_labels``.
+
+Budget per step at 833 ps. Each of the 15 steps of a tile has three stages.
+Of the period, 30 ps go to setup uncertainty, 5% of each path to OCV, about 20 ps
+to the flop's setup and 25 ps to the clock gates' launch-after-capture, which
+leaves about 700 ps of logic for each stage: stage 1 (the quotient product and
+the two cumulative counts), stage 2 (the three prefix products, the deepest) and
+stage 3 (compares, label select, subtracts). The tile's ports keep 60% of the
+period outside the tile (500 ps), as at 1.0 GHz, so the tile's own register to
+port paths get 333 ps, and the top's flat timing checks the sum. At the top the
+index and result ports keep their absolute delays, so the first and last
+register stages of the top get 383 and 433 ps less 30 ps of uncertainty.
+
+Measures, in the order of what each was expected to gain.
+
+1. Synthesis at the grade's period. The 1.0 GHz netlists were built for 1000 ps
+   with 3 ps to spare by the synthesis estimate, and nothing in them is faster
+   than that clock asked. Built for 833 ps, the same sources should take most
+   of the 132 ps: deeper carry networks in the products, more SLVT on the
+   critical cones, and larger drivers, for some percent of area. Expected: the
+   tile within the 5% target at placement, the top met.
+2. Vt policy. SLVT is allowed on up to 32% of the cells at each level and over
+   the block; synthesis and the repairs put it on the late cones only. At 1.0
+   GHz the tile had 12.9% SLVT. Expected: 20 to 30 ps more where the last paths
+   are LVT, within the share.
+3. Sizing and repair. The flow's repairs after the tree (10 ps of setup margin)
+   and on the routed database (5 ps) stay as they are.
+4. Useful skew and the clock gates. Each stage's registers hang behind a gate,
+   so their clock arrives later than that of the free-running valid flags. The
+   tree's skew bound (25 ps) keeps the registers on port paths near the mean
+   arrival; leaning the capture clock of the stage-2 registers later would buy
+   up to that bound. Held back unless measure 1 leaves misses.
+5. Datapath placement. The steps place as a chain along the tile; the worst
+   paths stay inside a step. Held back unless the paths show long wires.
+6. Tile ports as a partition. The tile's budgets follow the period (60% of it
+   outside), which the top's flat timing checks; held as at 1.0 GHz.
+7. The top's broadcast and select paths. The top is synthesized at the grade's
+   period on the grade tile's views, which gives the spine's buffers and the
+   compare tree the same treatment as measure 1.
+8. Retiming inside the 49 cycles, as a patch of its own: only if the measures
+   above leave misses after three attempts.
+
+The attempts and their figures are in ``runs/grade-1.rst`` and the following
+records; the README's targets table has a column for the grade.

@@ -12,6 +12,19 @@ dm_tile,setup_slack_ns,0.04619
 dm_tile,synth_cells,20086
 dm_tile,timed_endpoints,16748
 dm_tile,wire_length_um,74941.7
+dm_tile_1200,bench_latency_cycles,46
+dm_tile_1200,cell_area_um2,3581.82
+dm_tile_1200,core_area_um2,6031.92
+dm_tile_1200,die_area_um2,6392.11
+dm_tile_1200,excepted_endpoints,0
+dm_tile_1200,exceptions,2
+dm_tile_1200,hold_slack_ns,0.007756
+dm_tile_1200,period_ns,0.833
+dm_tile_1200,power_mw,16.0746
+dm_tile_1200,setup_slack_ns,0.038381
+dm_tile_1200,synth_cells,20882
+dm_tile_1200,timed_endpoints,16748
+dm_tile_1200,wire_length_um,77476
 gokarna_dm,bench_latency_cycles,49
 gokarna_dm,bench_load_from_ns,209
 gokarna_dm,bench_load_to_ns,3211

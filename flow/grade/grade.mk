@@ -189,3 +189,60 @@ grade-checks: $(ECO_SRC)/applied
 	$(MAKE) grade-top-chains grade-vt
 	$(MAKE) check-floorplan clock-crossings port-timing flat-timing reset-x $(GRADE_CHECKS)
 	$(MAKE) power-ratios shift-power $(GRADE_CHECKS)
+
+# the grade's abstracts have the footprint and pins of release 1.0's: the tile's against the committed 1.0 view,
+# the top's against the 1.0 top's abstract
+.PHONY: grade-footprint grade-handoff
+grade-footprint: $(GRADE_TILE)/views/dm_tile.lef $(GRADE_TOP)/views/gokarna_dm.lef $(TOP)/views/gokarna_dm.lef
+	python3 checks/lef_footprint.py views/dm_tile.lef $(GRADE_TILE)/views/dm_tile.lef --macro dm_tile
+	python3 checks/lef_footprint.py views/dm_tile.lef $(GRADE_VIEWS)/dm_tile.lef --macro dm_tile
+	python3 checks/lef_footprint.py $(TOP)/views/gokarna_dm.lef $(GRADE_TOP)/views/gokarna_dm.lef --macro gokarna_dm
+
+# both levels of the grade from RTL to GDS, the tile's views, both whole sign-offs, the project's checks and the
+# footprint; GRADE_SIGNOFF_FLAGS=--record renews the grade's rows of runs/signoff.csv
+grade-signoff:
+	$(MAKE) grade-tile-final
+	$(MAKE) grade-tile-views grade-tile-handoff
+	$(MAKE) grade-tile-signoff
+	$(MAKE) grade-top-final
+	$(MAKE) grade-top-signoff
+	$(MAKE) grade-checks
+	$(MAKE) grade-top-views top-views
+	$(MAKE) grade-footprint
+
+grade-release:
+	$(MAKE) grade-tile-signoff GRADE_SIGNOFF_FLAGS=--release GRADE_TILE_SIGNOFF_OUT=$(GRADE_TILE)/signoff-release
+	$(MAKE) grade-top-signoff GRADE_SIGNOFF_FLAGS=--release GRADE_TOP_SIGNOFF_OUT=$(GRADE_TOP)/signoff-release
+
+# hand-off views of the grade under build/handoff-1.2, as make handoff writes those of 1.0 and 1.1: GDS, abstract,
+# timing views at SS, TT and FF, the routed netlist, and the extraction and constraints that sign-off read
+GRADE_HANDOFF := build/handoff-1.2
+GRADE_TILE_HANDOFF := $(GRADE_TILE)/final.gds $(GRADE_TOP)/flat/dm_tile.v $(GRADE_VIEWS)/dm_tile.lef sdc/dm_tile_1200.sdc
+GRADE_TOP_HANDOFF := $(GRADE_TOP)/final.gds $(GRADE_TOP)/flat/gokarna_dm.v $(GRADE_TOP)/views/gokarna_dm.lef \
+  sdc/gokarna_dm_1200.sdc
+grade-handoff: grade-top-views $(call handoff_signoff,$(GRADE_TILE_SIGNOFF_OUT)) $(call handoff_signoff,$(GRADE_TOP_SIGNOFF_OUT))
+	$(MAKE) $(GRADE_TOP)/flat/gokarna_dm.v $(GRADE_TOP)/flat/dm_tile.v $(GRADE_CHECKS)
+	rm -rf $(GRADE_HANDOFF)
+	$(call handoff_copy,$(GRADE_TILE_SIGNOFF_OUT),$(GRADE_HANDOFF)/dm_tile,$(GRADE_TILE_HANDOFF))
+	cp $(GRADE_VIEWS)/dm_tile_*.lib $(GRADE_HANDOFF)/dm_tile/lib/
+	$(call handoff_copy,$(GRADE_TOP_SIGNOFF_OUT),$(GRADE_HANDOFF)/gokarna_dm,$(GRADE_TOP_HANDOFF))
+	cp $(GRADE_TOP)/views/gokarna_dm_*.lib $(GRADE_HANDOFF)/gokarna_dm/lib/
+	cd $(GRADE_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(GRADE_HANDOFF)/SHA256SUMS) files of release 1.2 in $(GRADE_HANDOFF)"
+
+# the starting point of the grade: release 1.0's placed and routed layouts of both levels timed at SS under the
+# grade's constraints, each level on copies of its databases (and the top on release 1.0's tile views)
+GRADE_BASE := build/grade_baseline
+.PHONY: grade-baseline
+grade-baseline: $(TILE)/place.odb $(TILE)/final.odb $(TILE)/final.spef $(TOP)/place.odb $(TOP)/final.odb $(TOP)/final.spef
+	rm -rf $(GRADE_BASE)
+	mkdir -p $(GRADE_BASE)/tile $(GRADE_BASE)/top
+	cp $(TILE)/place.odb $(TILE)/final.odb $(TILE)/final.spef $(GRADE_BASE)/tile/
+	cp $(TOP)/place.odb $(TOP)/final.odb $(TOP)/final.spef $(GRADE_BASE)/top/
+	for stage in place final; do \
+	  $(call logged,DESIGN=dm_tile BUILD_DIR=$(GRADE_BASE)/tile SDC_FILE=sdc/dm_tile_1200.sdc STAGE=$$stage DM_MODE=func \
+	    CORNER=SS $(LAYOUT) flow/tile/report.tcl,$(GRADE_BASE)/tile/report_$$stage.log); \
+	  $(call logged,BUILD_DIR=$(GRADE_BASE)/top TILE_VIEWS=$(TILE_VIEWS) SDC_FILE=sdc/gokarna_dm_1200.sdc STAGE=$$stage \
+	    DM_MODE=func CORNER=SS $(LAYOUT) flow/top/report.tcl,$(GRADE_BASE)/top/report_$$stage.log); \
+	done
+	grep -H 'worst slack max\|tns max' $(GRADE_BASE)/*/reports/place/summary.rpt $(GRADE_BASE)/*/reports/final/func_SS/summary.rpt
