@@ -12,15 +12,40 @@ GRADE_SDC := sdc/dm_tile_1200.sdc sdc/gokarna_dm_1200.sdc
 
 # the grade's constraints, generated from the 1.0 GHz files and committed; grade-sdc-check fails where a
 # committed file differs from what the generator gives
-sdc/%_1200.sdc: sdc/%.sdc flow/grade/grade_sdc.sh
-	flow/grade/grade_sdc.sh $< > $@
-grade-sdc: $(GRADE_SDC)
+# (written on request only, never as a prerequisite, so that no build stage follows the generator's date)
+grade-sdc:
+	for name in dm_tile gokarna_dm; do flow/grade/grade_sdc.sh sdc/$$name.sdc > sdc/$${name}_1200.sdc || exit 1; done
+GRADE_SDC_COMMITTED ?= sdc
 grade-sdc-check:
 	status=0; for name in dm_tile gokarna_dm; do \
-	  flow/grade/grade_sdc.sh sdc/$$name.sdc | cmp -s - sdc/$${name}_1200.sdc \
-	    && echo "PASS grade-sdc: sdc/$${name}_1200.sdc" \
-	    || { echo "FAIL grade-sdc: sdc/$${name}_1200.sdc differs from flow/grade/grade_sdc.sh sdc/$$name.sdc"; status=1; }; \
-	done; exit $$status
+	  flow/grade/grade_sdc.sh sdc/$$name.sdc | cmp -s - $(GRADE_SDC_COMMITTED)/$${name}_1200.sdc \
+	    && echo "PASS grade-sdc: $(GRADE_SDC_COMMITTED)/$${name}_1200.sdc" \
+	    || { echo "FAIL grade-sdc: $(GRADE_SDC_COMMITTED)/$${name}_1200.sdc differs from flow/grade/grade_sdc.sh sdc/$$name.sdc"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS grade-sdc: both files are as the generator writes them"; \
+	else echo "FAIL grade-sdc: regenerate with make grade-sdc"; fi; exit $$status
+
+# the grade's own checks on bad inputs: a stale constraints file, a source without the period line, and an
+# abstract with one pin moved, each of which must fail
+.PHONY: grade-check-scripts
+grade-check-scripts:
+	mkdir -p $(CHECKS)/grade/stale
+	cp sdc/gokarna_dm_1200.sdc $(CHECKS)/grade/stale/
+	sed 's/set_clock_uncertainty -setup 30/set_clock_uncertainty -setup 20/' sdc/dm_tile_1200.sdc > $(CHECKS)/grade/stale/dm_tile_1200.sdc
+	$(EXPECT) pass grade-sdc $(CHECKS)/grade/sdc_good.log 'PASS grade-sdc: sdc/dm_tile_1200.sdc' \
+	  $(MAKE) --no-print-directory grade-sdc-check
+	$(EXPECT) fail grade-sdc-stale $(CHECKS)/grade/sdc_stale.log 'FAIL grade-sdc: .*stale/dm_tile_1200.sdc differs' \
+	  $(MAKE) --no-print-directory grade-sdc-check GRADE_SDC_COMMITTED=$(CHECKS)/grade/stale
+	sed '/dict get {func 1000 shift 10000}/d' sdc/dm_tile.sdc > $(CHECKS)/grade/no_period.sdc
+	$(EXPECT) fail grade-sdc-no-period $(CHECKS)/grade/sdc_no_period.log 'has not exactly one line' \
+	  flow/grade/grade_sdc.sh $(CHECKS)/grade/no_period.sdc
+	sed '/PIN clk/,/END clk/s/RECT  56.256 0 56.28 0.084/RECT  55.392 0 55.416 0.084/' views/dm_tile.lef > $(CHECKS)/grade/moved_clk.lef
+	! cmp -s views/dm_tile.lef $(CHECKS)/grade/moved_clk.lef
+	$(EXPECT) pass lef-footprint-grade $(CHECKS)/grade/footprint_good.log 'PASS lef_footprint' \
+	  python3 checks/lef_footprint.py views/dm_tile.lef $(GRADE_VIEWS)/dm_tile.lef --macro dm_tile
+	$(EXPECT) fail lef-footprint-moved $(CHECKS)/grade/footprint_moved.log 'FAIL lef_footprint: .*moved_clk.lef differs .* in 1 places' \
+	  python3 checks/lef_footprint.py views/dm_tile.lef $(CHECKS)/grade/moved_clk.lef --macro dm_tile
+	@echo "PASS grade-check-scripts: every case passed or failed as expected"
 
 # the tile: the stages of the 1.0 GHz tile (the pattern rules of the Makefile) in a folder of their own
 $(GRADE_TILE)/%: DESIGN = dm_tile
