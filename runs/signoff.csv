@@ -61,3 +61,21 @@ gokarna_dm-eco,setup_slack_ns,0.099731
 gokarna_dm-eco,synth_cells,1851
 gokarna_dm-eco,timed_endpoints,4458
 gokarna_dm-eco,wire_length_um,102921
+gokarna_dm_1200,bench_latency_cycles,49
+gokarna_dm_1200,bench_load_from_ns,210
+gokarna_dm_1200,bench_load_to_ns,2714
+gokarna_dm_1200,bench_throughput_pct,100
+gokarna_dm_1200,cell_area_um2,475.964
+gokarna_dm_1200,core_area_um2,62212
+gokarna_dm_1200,die_area_um2,62748.4
+gokarna_dm_1200,excepted_endpoints,562
+gokarna_dm_1200,exceptions,23
+gokarna_dm_1200,hold_slack_ns,0.012364
+gokarna_dm_1200,latency_spread_cycles,0
+gokarna_dm_1200,max_delays_ns,10.833
+gokarna_dm_1200,period_ns,0.833
+gokarna_dm_1200,power_mw,14.8691
+gokarna_dm_1200,setup_slack_ns,0.068274
+gokarna_dm_1200,synth_cells,1885
+gokarna_dm_1200,timed_endpoints,4458
+gokarna_dm_1200,wire_length_um,98412

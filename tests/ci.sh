@@ -46,6 +46,13 @@ step eco-patches make eco-src
 report eco-patches
 step eco-function signoff run signoff/gokarna_dm_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm-eco-function" &
 
+# release 1.2, the 1200 MHz grade: its constraints as the generator writes them, the grade's own check scripts,
+# and the function checks of both levels at 833 ps
+step grade-sdc make grade-check-scripts
+report grade-sdc
+step grade-tile-function signoff run signoff/dm_tile_1200.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_1200-function" &
+step grade-top-function signoff run signoff/gokarna_dm_1200.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_1200-function" &
+
 # the benches at other clock ratios, and the faulty copies that they must catch
 step clock-ratios make clock-ratios
 report clock-ratios
@@ -66,6 +73,16 @@ report top-flow
 step top-early signoff run signoff/gokarna_dm.toml --early build/top/place.def -j "$THREADS" --out "$logs/gokarna_dm-early"
 report top-early
 
+# the grade: the tile and the top through placement at 833 ps, each with its early sign-off
+step grade-tile-flow make build/tile_1200/place.odb build/tile_1200/place.def
+report grade-tile-flow
+step grade-tile-early signoff run signoff/dm_tile_1200.toml --early build/tile_1200/place.def -j "$THREADS" --out "$logs/dm_tile_1200-early"
+report grade-tile-early
+step grade-top-flow make build/top_1200/place.odb build/top_1200/place.def
+report grade-top-flow
+step grade-top-early signoff run signoff/gokarna_dm_1200.toml --early build/top_1200/place.def -j "$THREADS" --out "$logs/gokarna_dm_1200-early"
+report grade-top-early
+
 # floorplan and scan targets of the placed design, and the project's own checks
 step floorplan make check-floorplan-ci
 report floorplan
@@ -78,6 +95,8 @@ wait
 report tile-function
 report top-function
 report eco-function
+report grade-tile-function
+report grade-top-function
 
 [ "${#missed[@]}" -eq 0 ] || echo "missed: ${missed[*]}"
 echo "$passed passed, $failed failed"
