@@ -63,7 +63,7 @@
       "+test=creset_sweep",
       "+test=freset",
       "+test=powerup",
-      "+test=ahb",
+      "+test=ahb +hclk_period_ns=2.02",
       "+test=scan"
     ]
   },

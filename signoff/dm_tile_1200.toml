@@ -48,3 +48,12 @@ reason = "scan flops are swapped in and stitched by placement after the floorpla
 what = "latch"
 names = ["*u_lockup*"]
 reason = "a lockup latch ends each scan chain on its launching clock"
+
+# the grade's bars on the bench's mutants, as the 1.0 GHz tile meets them: 30 of 30 and 20 of 20
+[[goal]]
+figure = "mutants_percent"
+min = 100
+
+[[goal]]
+figure = "control_mutants_percent"
+min = 100

@@ -91,3 +91,13 @@ from = ["u_feeder.result_*"]
 gated_by = ["u_link.u_ack_sync.q*"]
 modes = ["func"]
 reason = "the result register is written before ack rises and is taken by the fabric after the synchronized ack"
+
+# the grade's bars on the benches' mutants, as the release 1.1 top meets them: 28 of 30 drawn over all modules
+# and 20 of 20 in control logic
+[[goal]]
+figure = "mutants_percent"
+min = 93.3
+
+[[goal]]
+figure = "control_mutants_percent"
+min = 100
