@@ -74,7 +74,7 @@ gokarna_dm_1200,hold_slack_ns,0.012364
 gokarna_dm_1200,latency_spread_cycles,0
 gokarna_dm_1200,max_delays_ns,10.833
 gokarna_dm_1200,period_ns,0.833
-gokarna_dm_1200,power_mw,14.8691
+gokarna_dm_1200,power_mw,143.466
 gokarna_dm_1200,setup_slack_ns,0.068274
 gokarna_dm_1200,synth_cells,1885
 gokarna_dm_1200,timed_endpoints,4458
