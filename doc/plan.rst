@@ -765,7 +765,11 @@ receiving clock as the interface document states them, and accepts both counts
 only where edges of the two clocks lie within 3 ps of each other. Sign-off runs
 it at 1.0 and 2.0 ns. ``make clock-ratios`` runs it at other pairs for a faster
 compute clock (0.833, 0.9 and 1.25 ns against 2.0 ns, and 1.0 ns against 1.7
-and 3.1 ns), and the tile's testbench at the same compute periods.
+and 3.1 ns), and the tile's testbench at the same compute periods. The 1200 MHz
+grade's sign-off runs both benches at 0.833 ns, and the top's ``ahb`` run there
+at a fabric clock of 2.02 ns: at 0.833 and 2.0 ns, with the phase between the
+clocks that this pair gives, that run misses a fault of the crossing channel's
+arbitration which it catches at 1.0 and 2.0 ns (``runs/grade-1.rst``).
 
 .. list-table::
    :header-rows: 1
