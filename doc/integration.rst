@@ -25,6 +25,62 @@ one more gate, so the AHB-Lite outputs lost 39.8 ps of their setup slack.
 Integration that used release 1.0 needs the new GDS, netlist, extraction and
 timing views of the top; the tile's views did not change.
 
+Release 1.2, the 1200 MHz grade
+-------------------------------
+
+Release 1.2 is a second speed grade of the same block: the function of
+release 1.1 at a compute clock of 833 ps (1200 MHz), in the same outline, with
+the same pins and pin order, the same latency of 49 cycles and one block per
+cycle. A chip can take either grade without changing its floorplan, its FEC
+framing or its software: the abstracts of both levels have release 1.0's
+footprint and pins (``make grade-footprint`` compares every pin's layer, place
+and size), the register map is release 1.1's, and the fabric clock stays at
+500 MHz. The hardened tile keeps its module name ``dm_tile``, so a chip takes
+one grade's tile views and GDS together with that grade's top, never a mix.
+Figures of the grade below come from the clean ``make signoff`` of
+``runs/signoff-clean-4.rst``.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - 1.0 GHz (releases 1.0, 1.1)
+     - 1200 MHz (release 1.2)
+   * - ``clk`` in func mode
+     - 1000 ps (``sdc/gokarna_dm.sdc``)
+     - 833 ps (``sdc/gokarna_dm_1200.sdc``); ``hclk``, shift clocks,
+       uncertainties, port budgets and exceptions are those of 1.0 GHz
+   * - index and result ports
+     - setup slack +260.4 and +280.1 ps at SS
+     - +130.2 and +87.1 ps at SS; the budgets of 450 and 400 ps stay absolute
+   * - ``clk`` insertion delay, port registers, SS
+     - 382.2 to 414.1 ps
+     - 343.2 to 385.1 ps
+   * - Liberty views
+     - ``dm_tile_*.lib`` and ``gokarna_dm_*.lib`` of releases 1.0 and 1.1
+     - their own views at SS, TT and FF (the grade's netlists differ: both
+       levels are synthesized for 833 ps), with the same pins
+   * - standard-cell power, full load at TT
+     - 114.60 mW at 1.0 GHz
+     - 139.35 mW at 1.2 GHz; idle 5.3% and quarter load 30.9% of it, shift
+       12.9%
+   * - static IR drop
+     - top 1.07%, tile 0.21%
+     - top 1.31% (VSS) and 1.07% (VDD) with each tile at 16.07 mW, tile
+       0.18%; the sum stays under 1.5%
+   * - SLVT share
+     - 12.9% of the tile's cells
+     - 17.1% of the tile's, 7.2% of the top's, 16.9% of the block's
+
+The grade is built and signed off beside the 1.0 GHz block (``make
+grade-signoff``, in ``build/tile_1200`` and ``build/top_1200``), and ``make
+handoff`` writes its views under ``build/handoff-1.2/`` with the same files as
+the other releases (GDS, abstract, Liberty at SS, TT and FF, routed netlist,
+extraction and constraints of each mode and corner that sign-off read, and
+``SHA256SUMS``). The grade tile's abstract and Liberty views are committed in
+``views/1200``, from which the grade top's flow reads them.
+
 Clocks
 ------
 
@@ -321,8 +377,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.1 under ``build/handoff/``, one
-folder a level, and those of release 1.0 under ``build/handoff-1.0/``, from the
-build that ``make signoff`` leaves. The top of release 1.1 is the ECO top, and
+folder a level, those of release 1.0 under ``build/handoff-1.0/`` and those of
+release 1.2, the 1200 MHz grade, under ``build/handoff-1.2/``, from the build
+that ``make signoff`` leaves. The grade's folder holds the same files for its own
+tile and top, with ``dm_tile_1200.sdc`` and ``gokarna_dm_1200.sdc`` as the
+source constraints (``runs/release-4.rst``: 32 files). The top of release 1.1 is the ECO top, and
 its tile is the tile of release 1.0. It reads the extraction and the
 constraints from that run's whole sign-offs, so it needs that run first.
 ``SHA256SUMS`` in each folder lists every file, and

@@ -210,6 +210,30 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 3446.7, 475.1, 476.0 (own cells)
+   * - ``grade-1``
+     - 1200 MHz grade, both levels synthesized for 833 ps and signed off, PASS (tile, top)
+     - +38.4, +68.3
+     - 0
+     - +7.8, +12.4
+     - 0, 0
+     - 0
+     - 3581.8, 476.0 (own cells)
+   * - ``signoff-clean-4``
+     - clean ``make signoff`` of all five configurations, PASS (tile, top, ECO top, grade tile, grade top), record unchanged
+     - +46.2, +99.7, +99.7, +38.4, +68.3
+     - 0
+     - +7.5, +12.0, +12.0, +7.8, +12.4
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0, 3581.8, 476.0 (own cells)
+   * - ``release-4``
+     - release bars of all five configurations on that build, PASS; hand-off of releases 1.0, 1.1 and 1.2
+     - +46.2, +99.7, +99.7, +38.4, +68.3
+     - 0
+     - +7.5, +12.0, +12.0, +7.8, +12.4
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0, 3581.8, 476.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
