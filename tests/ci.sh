@@ -59,6 +59,10 @@ report clock-ratios
 step clock-ratios-faults make clock-ratios-faults
 report clock-ratios-faults
 
+# the fabric link alone over every phase of the handshake's close, and the faulty links it must catch
+step link-sweep make link-sweep link-sweep-faults
+report link-sweep
+
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off
 step tile-flow make ci-tile build/tile/place.odb
 report tile-flow
