@@ -4,10 +4,12 @@ if {[info exists ::env(PLATFORM_DIR)]} {
   set kit_dir $::env(FLOW_HOME)/platforms/asap7
 }
 
-# LVT first: it gives the flops and the clock buffers, SLVT serves the critical paths
-set kit_vts {LVT SLVT}
+# LVT first: it gives the flops and the clock buffers, SLVT serves the critical paths. The power-recovered
+# build names RVT first (KIT_VTS), so that only paths that need the faster flavours get them.
+set kit_vts [expr {[info exists ::env(KIT_VTS)] ? $::env(KIT_VTS) : {LVT SLVT}}]
+set kit_vt_tags [lmap vt $kit_vts {dict get {RVT R LVT L SLVT SL} $vt}]
 set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-set kit_cell_lefs [list $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set kit_cell_lefs [lmap tag $kit_vt_tags {file join $kit_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef}]
 set kit_rc_file $kit_dir/setRC.tcl
 set kit_site asap7sc7p5t
 set kit_tap_cell TAPCELL_ASAP7_75t_L

@@ -16,9 +16,41 @@ estimate_parasitics -placement
 
 # clock tree
 # BUFx12 at every level, wires priced on M5 (set_estimates). The skew bound keeps the tree builder from
-# spending skew on timing, and keeps the registers on port paths near the mean arrival.
-set tree_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 25
+# spending skew on timing, and keeps the registers on port paths near the mean arrival. CTS_ROOT_BUFFER and
+# CTS_BUFFERS name other cells.
+set root_buffer [expr {[info exists ::env(CTS_ROOT_BUFFER)] ? $::env(CTS_ROOT_BUFFER) : "BUFx12_ASAP7_75t_L"}]
+set tree_buffers [expr {[info exists ::env(CTS_BUFFERS)] ? $::env(CTS_BUFFERS) : $root_buffer}]
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_skew 25
+
+# Leaf drivers sized down in place (CTS_LEAF_MASTER): each drives about 18 flops, which a BUFx4 reaches at
+# a slew of about 30 ps, and the tree keeps its shape and balance.
+if {[info exists ::env(CTS_LEAF_MASTER)]} {
+  set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_MASTER)]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+  }
+  puts "cts: $resized leaf drivers resized to $::env(CTS_LEAF_MASTER)"
+}
+
+# clock gates in another flavour at the same size (CTS_GATE_VT, a cell suffix such as R), since each one
+# switches at every edge of the clock
+if {[info exists ::env(CTS_GATE_VT)]} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+_ASAP7_75t_)[A-Z]+$} $name -> stem]} continue
+    set master [[ord::get_db] findMaster $stem$::env(CTS_GATE_VT)]
+    if {$master ne "NULL" && [$master getName] ne $name} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates swapped to $::env(CTS_GATE_VT)"
+}
 set_propagated_clock [all_clocks]
 
 # port budgets from the tree's mean arrival
@@ -29,6 +61,9 @@ set_propagated_clock [all_clocks]
 # scan_en is freed for the repair, so that the shift paths from QN to SI are timed and get their hold
 # buffers. Sign-off holds it at 0 and 1 in its two modes, and hold does not depend on the period.
 unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(REPAIR_MAX_SLEW)]} {
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+}
 estimate_parasitics -placement
 
 # slew and load of the tree and of scan_en, then setup and hold at both corners
@@ -36,6 +71,14 @@ repair_clock_nets
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 6
+
+# power recovery: slack beyond the margins goes to slower flavours and smaller cells, then setup and hold
+# are repaired again at the same margins
+if {[info exists ::env(RECOVER_POWER)]} {
+  repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin 10
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 6
+}
 
 detailed_placement
 check_placement -verbose

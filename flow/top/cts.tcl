@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   foreach pin {rclk wclk} {
     set term [$inst findITerm $pin]
+    # behind a clock gate of its own, the gate's clock pin moves instead
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set term [[$driver getInst] findITerm CLK]
+    }
     lappend sram_clocks $term [tree_port $term]
     $term disconnect
   }

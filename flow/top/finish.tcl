@@ -5,7 +5,7 @@ file mkdir $reports
 
 # filler in every gap of every row; the taps stay where the floorplan put them. Decap cells are left out,
 # since added after routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement [concat {*}[lmap tag $kit_vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
 global_connect
 check_placement -verbose
 check_power_grid -net VDD
@@ -71,7 +71,7 @@ stream.write(gds_file)
 print(f"wrote {gds_file}: {sum(1 for _ in stream.each_cell())} cells, empty as allowed: {' '.join(empty) or 'none'}")
 }
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set cell_layouts [lmap vt {L SL} {file join $kit_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+set cell_layouts [lmap tag $kit_vt_tags {file join $kit_dir gds asap7sc7p5t_28_${tag}_220121a.gds}]
 puts [exec $python - $kit_dir/KLayout/asap7.lyt [file normalize $build/final.def] [file normalize $build/final.gds] \
   gokarna_dm [file normalize $::env(TILE_GDS)] {fakeregfile_.*} {*}[lmap lef [concat $kit_tech_lef $kit_cell_lefs $macro_lefs] {file normalize $lef}] \
   {*}$cell_layouts << $merge 2>@1]
