@@ -3,8 +3,10 @@ source flow/common/kit.tcl
 set netlists $::env(NETLIST_DIR)
 set report $::env(POWER_REPORT)
 
-# typical corner, the tiles linked by their own routed netlist as in flat timing
-foreach lib [concat [kit_libs TT] $kit_dir/lib/NLDM/fakeregfile_128x64.lib] {
+# typical corner unless POWER_CORNER names another, the tiles linked by their own routed netlist as in flat
+# timing
+set power_corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
+foreach lib [concat [kit_libs $power_corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib] {
   read_liberty $lib
 }
 read_verilog $netlists/dm_tile.v
@@ -47,7 +49,7 @@ if {$unannotated > 0} {
 }
 
 set channel [open $report w]
-puts $channel "run $::env(POWER_RUN), mode $::env(DM_MODE), TT, activity $::env(SAIF) on $annotated pins"
+puts $channel "run $::env(POWER_RUN), mode $::env(DM_MODE), $power_corner, activity $::env(SAIF) on $annotated pins"
 close $channel
 report_power -digits 3 >> $report
 puts "PASS power: run $::env(POWER_RUN) in $report"

@@ -85,6 +85,28 @@ def unknown_share(path):
     return nets, 100.0 * unknown / duration
 
 
+# The run records from the start and ends by itself, well inside the stop time given, so it must pass and
+# its SAIF then covers all of it.
+WHOLE_RUN_STOP_PS = 10 ** 12
+
+
+def record_whole(arguments, base, name, plusargs, work):
+    saif = os.path.join(work, f"{name}.saif")
+    if os.path.exists(saif):
+        os.remove(saif)
+    options = arguments.activity.format(saif=saif, scope=arguments.scope, from_ps=0, to_ps=WHOLE_RUN_STOP_PS)
+    log_path = os.path.join(work, f"{name}_activity.log")
+    status, text = simulate(base + shlex.split(options), log_path)
+    if status != 0 or "BENCH FAIL" in text or not re.search(r"^BENCH PASS\s*$", text, re.M):
+        raise CheckError(f"run {name} ({plusargs}) did not pass at gate level (exit {status}), see {log_path}")
+    duration = saif_duration_ns(saif)
+    if duration <= 0:
+        raise CheckError(f"{saif} covers no time (see {log_path})")
+    nets, unknown = unknown_share(saif)
+    print(f"power_activity: run {name} ({plusargs.strip()}) passed, whole run of {duration:.0f} ns, {nets} nets in "
+          f"{os.path.relpath(saif)}, unknown for {unknown:.2f}% of their time")
+
+
 def main():
     parser = argparse.ArgumentParser(description="gate-level runs of a bench with the activity over its load window")
     parser.add_argument("--netlist", action="append", required=True, help="netlists, the blocks before the top")
@@ -99,6 +121,8 @@ def main():
     parser.add_argument("--activity", required=True,
                         help="simulator options that write {saif} for {scope} from {from_ps} and stop at {to_ps}")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--whole", action="store_true",
+                        help="the activity over the whole run, for a bench that prints no load window")
     arguments = parser.parse_args()
 
     simulator = shlex.split(arguments.simulate)
@@ -113,6 +137,10 @@ def main():
     for entry in arguments.run:
         name, _, plusargs = entry.partition("=")
         base = [*simulator, "-f", files, "--top", arguments.top, "--seed", str(arguments.seed), *plusargs.split()]
+
+        if arguments.whole:
+            record_whole(arguments, base, name, plusargs, work)
+            continue
 
         log_path = os.path.join(work, f"{name}.log")
         status, text = simulate(base, log_path)
@@ -143,7 +171,8 @@ def main():
         print(f"power_activity: run {name} ({label}) passed, window {start} to {end} ns, {nets} nets in "
               f"{os.path.relpath(saif)}, unknown for {unknown:.2f}% of their time")
     names = ", ".join(entry.partition("=")[0] for entry in arguments.run)
-    print(f"PASS power_activity: {names} recorded over the load window")
+    span = "the whole run" if arguments.whole else "the load window"
+    print(f"PASS power_activity: {names} recorded over {span}")
     return True
 
 

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 KIT = Path(os.environ.get("PLATFORM_DIR") or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
-CELL_LEFS = [KIT / "lef/asap7sc7p5t_28_L_1x_220121a.lef", KIT / "lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+CELL_LEFS = [KIT / f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
 SRAM_LEF = KIT / "lef/fakeregfile_128x64.lef"
 
 # targets
