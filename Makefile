@@ -294,10 +294,11 @@ power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	  python3 checks/power_shift.py --shift tests/power/shift_cut.rpt --full $(POWER)/full.rpt
 	@echo "PASS power-scripts: every case failed as expected"
 
-# every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks;
-# the levels run one after the other, since one whole sign-off takes most of the machine. After a change that
-# moves a level's figures, TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: signoff release handoff
+# every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks.
+# Release 1.0 comes first; then releases 1.1 and 1.2 in one stream and release 1.3 in another, side by side,
+# which share only what is built before them. After a change that moves a level's figures,
+# TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_SIGNOFF_FLAGS) renews runs/signoff.csv.
+.PHONY: signoff release handoff signoff-1v1-1v2 release-1v0-1v1 release-1v2-1v3
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-handoff
@@ -307,17 +308,25 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
-	$(MAKE) eco
+	$(MAKE) eco top-views lp-src
+	$(MAKE) -j2 signoff-1v1-1v2 lp-signoff
+	$(MAKE) lp-leakage
+signoff-1v1-1v2:
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
 	$(MAKE) grade-signoff
 
-# the release bars of both levels on the build that make signoff left, each run compared with runs/signoff.csv
+# the release bars of every level on the build that make signoff left, each run compared with runs/signoff.csv,
+# in the same two streams
 release:
+	$(MAKE) -j2 release-1v0-1v1 release-1v2-1v3
+release-1v0-1v1:
 	$(MAKE) tile-signoff TILE_SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(TILE)/signoff-release
 	$(MAKE) top-signoff TOP_SIGNOFF_FLAGS=--release TOP_SIGNOFF_OUT=$(TOP)/signoff-release
 	$(MAKE) eco-release
+release-1v2-1v3:
 	$(MAKE) grade-release
+	$(MAKE) lp-release
 
 # Hand-off views of both levels: GDS, abstract, timing views at each corner, the routed netlist with its scan
 # flops and lockups, and the extraction and the constraints of each mode and corner as sign-off read them, which
@@ -356,6 +365,9 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files of release 1.1 in $(HANDOFF)," \
 	  "$$(wc -l < $(HANDOFF)/changed-from-1.0.txt) changed from release 1.0 ($(HANDOFF_1V0))"
 	$(MAKE) grade-handoff
+	$(MAKE) lp-handoff
 
-# release 1.2, the 1200 MHz speed grade; read last, since it takes the hand-off's definitions above
+# release 1.2, the 1200 MHz speed grade, and release 1.3, the power-recovered block; read last, since they take
+# the hand-off's definitions above
 include flow/grade/grade.mk
+include flow/lp/lp.mk

@@ -25,6 +25,19 @@ dm_tile_1200,setup_slack_ns,0.038381
 dm_tile_1200,synth_cells,20882
 dm_tile_1200,timed_endpoints,16748
 dm_tile_1200,wire_length_um,77476
+dm_tile_lp,bench_latency_cycles,46
+dm_tile_lp,cell_area_um2,3472.39
+dm_tile_lp,core_area_um2,6031.92
+dm_tile_lp,die_area_um2,6392.11
+dm_tile_lp,excepted_endpoints,0
+dm_tile_lp,exceptions,2
+dm_tile_lp,hold_slack_ns,0.008446
+dm_tile_lp,period_ns,1
+dm_tile_lp,power_mw,11.705
+dm_tile_lp,setup_slack_ns,0.045424
+dm_tile_lp,synth_cells,20597
+dm_tile_lp,timed_endpoints,16748
+dm_tile_lp,wire_length_um,74373.2
 gokarna_dm,bench_latency_cycles,49
 gokarna_dm,bench_load_from_ns,209
 gokarna_dm,bench_load_to_ns,3211
@@ -79,3 +92,21 @@ gokarna_dm_1200,setup_slack_ns,0.068274
 gokarna_dm_1200,synth_cells,1885
 gokarna_dm_1200,timed_endpoints,4458
 gokarna_dm_1200,wire_length_um,98412
+gokarna_dm_lp,bench_latency_cycles,49
+gokarna_dm_lp,bench_load_from_ns,221
+gokarna_dm_lp,bench_load_to_ns,3223
+gokarna_dm_lp,bench_throughput_pct,100
+gokarna_dm_lp,cell_area_um2,549.024
+gokarna_dm_lp,core_area_um2,62212
+gokarna_dm_lp,die_area_um2,62748.4
+gokarna_dm_lp,excepted_endpoints,562
+gokarna_dm_lp,exceptions,23
+gokarna_dm_lp,hold_slack_ns,0.01313
+gokarna_dm_lp,latency_spread_cycles,0
+gokarna_dm_lp,max_delays_ns,11
+gokarna_dm_lp,period_ns,1
+gokarna_dm_lp,power_mw,99.245
+gokarna_dm_lp,setup_slack_ns,0.094913
+gokarna_dm_lp,synth_cells,1856
+gokarna_dm_lp,timed_endpoints,4466
+gokarna_dm_lp,wire_length_um,100100

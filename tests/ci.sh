@@ -53,6 +53,12 @@ report grade-sdc
 step grade-tile-function signoff run signoff/dm_tile_1200.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_1200-function" &
 step grade-top-function signoff run signoff/gokarna_dm_1200.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_1200-function" &
 
+# release 1.3, the power-recovered block: its patched sources, and the function checks of both levels
+step lp-src make lp-src lp-check-scripts
+report lp-src
+step lp-tile-function signoff run signoff/dm_tile_lp.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_lp-function" &
+step lp-top-function signoff run signoff/gokarna_dm_lp.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_lp-function" &
+
 # the benches at other clock ratios, and the faulty copies that they must catch
 step clock-ratios make clock-ratios
 report clock-ratios
@@ -87,6 +93,16 @@ report grade-top-flow
 step grade-top-early signoff run signoff/gokarna_dm_1200.toml --early build/top_1200/place.def -j "$THREADS" --out "$logs/gokarna_dm_1200-early"
 report grade-top-early
 
+# release 1.3: the tile and the top through placement, each with its early sign-off
+step lp-tile-flow make build/tile_lp/place.odb build/tile_lp/place.def
+report lp-tile-flow
+step lp-tile-early signoff run signoff/dm_tile_lp.toml --early build/tile_lp/place.def -j "$THREADS" --out "$logs/dm_tile_lp-early"
+report lp-tile-early
+step lp-top-flow make build/top_lp/place.odb build/top_lp/place.def
+report lp-top-flow
+step lp-top-early signoff run signoff/gokarna_dm_lp.toml --early build/top_lp/place.def -j "$THREADS" --out "$logs/gokarna_dm_lp-early"
+report lp-top-early
+
 # floorplan and scan targets of the placed design, and the project's own checks
 step floorplan make check-floorplan-ci
 report floorplan
@@ -101,6 +117,8 @@ report top-function
 report eco-function
 report grade-tile-function
 report grade-top-function
+report lp-tile-function
+report lp-top-function
 
 [ "${#missed[@]}" -eq 0 ] || echo "missed: ${missed[*]}"
 echo "$passed passed, $failed failed"
