@@ -36,9 +36,11 @@ def main():
             seen[name] = [digest, mtime]
 
     os.makedirs(os.path.dirname(RECORD), exist_ok=True)
-    with open(RECORD + ".new", "w") as handle:
+    # makes that run side by side each write a file of their own and swap it in whole
+    scratch = f"{RECORD}.{os.getpid()}.new"
+    with open(scratch, "w") as handle:
         json.dump(seen, handle)
-    os.replace(RECORD + ".new", RECORD)
+    os.replace(scratch, RECORD)
     return 0
 
 
