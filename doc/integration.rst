@@ -81,6 +81,62 @@ extraction and constraints of each mode and corner that sign-off read, and
 ``SHA256SUMS``). The grade tile's abstract and Liberty views are committed in
 ``views/1200``, from which the grade top's flow reads them.
 
+Release 1.3, power recovered
+----------------------------
+
+Release 1.3 is release 1.1 at 1.0 GHz with its full-load power cut from
+118.9 to 99.2 mW at TT (sign-off's figure on the workload run, each tile at
+its own run's power). It has release 1.0's footprint and pins at both levels
+(``make lp-footprint``), release 1.1's register map and function, the same
+latency of 49 cycles and the same clocks, so a chip takes it in place of
+release 1.1 without other changes. As with the grade, the tile keeps its
+module name ``dm_tile``: a chip takes release 1.3's tile views and GDS
+together with release 1.3's top. Figures below come from the clean ``make
+signoff`` of ``runs/signoff-clean-5.rst``.
+
+.. list-table:: What release 1.3 changes against release 1.1
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.1
+     - release 1.3
+   * - power at full load, TT
+     - 118.93 mW (tiles 8 x 13.18, memories 11.33, top's cells 2.14)
+     - 99.25 mW (tiles 8 x 11.71, memories 3.28, top's cells 2.33)
+   * - standard cells at full load, idle, quarter load
+     - 114.61 mW, 4.9%, 30.6%
+     - 102.18 mW, 4.3%, 30.3%
+   * - leakage of the standard cells, TT and SS
+     - 0.35 and 2.91 mW
+     - 0.23 and 1.70 mW
+   * - library memories
+     - clocks free-running
+     - each port's clock gated by its enable; a memory clock pin sees an
+       edge only in the cycles that read or write
+   * - ``out_valid`` clock to output in the Liberty views, SS, TT, FF
+     - 584, 426 and 338 ps
+     - 601, 454 and 369 ps
+   * - ``clk`` insertion delay, port registers, SS
+     - 382.2 to 414.1 ps
+     - 482.8 to 509.9 ps, since the tiles' leaf drivers are smaller and the
+       top's registers are balanced to the tiles' insertion
+   * - ports at SS, setup slack
+     - index +260.4, results +280.1, AHB-Lite +494.2 and +282.5 ps
+     - index +263.9, results +224.4, AHB-Lite +160.1 and +136.8 ps
+   * - static IR drop
+     - top 1.07%, tile 0.21%
+     - top 0.95%, tile 0.14%
+   * - SLVT share
+     - 12.9% of the tile's cells
+     - 11.0% of the tile's, 1.6% of the top's, 10.8% of the block's; the tile
+       is mostly RVT
+
+The build sits beside the other releases (``make lp-signoff``, in
+``build/tile_lp`` and ``build/top_lp``), its tile views are committed in
+``views/lp``, and ``make handoff`` writes its views under
+``build/handoff-1.3/`` with the same files as the other releases.
+
 Clocks
 ------
 

@@ -888,3 +888,98 @@ Measures, in the order of what each was expected to gain.
 
 The attempts and their figures are in ``runs/grade-1.rst`` and the following
 records; the README's targets table has a column for the grade.
+
+Power recovery
+--------------
+
+Release 1.3 is the 1.0 GHz block with its full-load power cut by at least 10%:
+the function of release 1.1, ``CANDIDATES`` 8, a latency of 49 cycles, one block
+per cycle, and every limit of the 1.0 GHz block, with the outlines and pins of
+release 1.0. The goals are sign-off's ``power_mw`` at TT on the locked workload
+runs, over the whole run, at most 11.86 mW for the tile (``test=vectors``) and
+107.0 mW for the top (``test=workload``, each tile at its own run's power), 10%
+under release 1.1's 13.18 and 118.93 mW. It is built beside the other releases
+(``make lp-signoff``) in ``build/tile_lp`` and ``build/top_lp``, and the tile,
+still ``dm_tile``, hands its views to the top in ``views/lp``.
+
+Starting point. ``checks/power_breakdown.py`` groups sign-off's
+``power/instances.tsv`` of release 1.1 by kind of cell, flavour and drive.
+
+==========================  =======  =========  ===================================
+tile, release 1.1           cells    mW         share of 13.18 mW
+==========================  =======  =========  ===================================
+scan flops (SDFHx1, LVT)    4,139    6.34       48.1%
+logic                       15,786   3.19       24.2%
+clock-tree buffers (BUFx12) 262      2.67       20.2%
+clock gates                 49       0.47       3.6%
+hold buffers                1,187    0.26       2.0%
+setup repair buffers        530      0.21       1.6%
+==========================  =======  =========  ===================================
+
+A flop whose data never changes (``reset_n``) draws 1.25 uW, and the pipeline's
+flops 1.58 uW on average, so four fifths of the flops' power is their clock pin,
+which toggles in every cycle at full load behind the stage gates. The largest
+register groups are the prefixes of stage 2 (612 flops, 0.99 mW) and the tag
+(1,112 flops in three stages, 1.64 mW), whose low ten bits carry the energy of
+the block's parameters through all 45 stages. Each of the 236 leaf buffers is a
+BUFx12 that drives about 18 flops at 15.0 ps of slew on average (21.1 ps at
+most) at TT, and burns 10.2 uW. LVT gives 92.7% of the power, SLVT 7.3%, and
+leakage is 0.04 mW at TT.
+
+The top's own cells draw 10.47 mW, of which the two library memories draw 8.33
+mW: their read clock runs at 1 GHz and their write clock at 500 MHz, each edge
+costs 1.345 pJ in the memory's Liberty, and in the workload run their read and
+write enables are high in under 1% of the cycles. The rest are the spine's 63
+BUFx12 (0.67 mW), 565 flops (0.55 mW) and the spine's repeaters (0.48 mW). The
+goal of 107.0 mW leaves, after 3.0 mW for the memories' fixed share and about
+2.1 mW of the top's cells, 12.7 mW for each tile, so the tile's own goal binds.
+
+Measures, each with the saving that it was expected to give and its cost. The
+savings come from sign-off's activity on release 1.1's layouts, with cells
+swapped in a timing session.
+
+1. Library memory clocks (top, ``lp/rtl.patch``). Each port's clock runs
+   through a clock gate enabled by that port's enable, so the memory sees an
+   edge only in the cycles that read or write. Expected: 8 mW. Cost: a gate in
+   the memory clock's path, later by its delay, which the tree takes up, and
+   the memory's hold at its inputs.
+2. Leaf drivers of the tile's tree. Swapping the 236 leaf BUFx12 for BUFx4 on
+   the routed tile saved 0.81 mW (BUFx6f 0.60, BUFx8 0.47), with the slew at
+   the flops rising to 28.0 ps on average and 42.3 at most. The flops' own
+   power rises little with that slew. Expected: 0.8 mW. Cost: 10 to 20 ps more
+   insertion at the leaves, common to all flops.
+3. Flavour. All LVT cells in RVT saved 0.70 mW, SLVT in RVT 0.19 mW more, the
+   flops alone 0.24 mW and the clock buffers alone 0.17 mW. Synthesis with RVT
+   named first gives RVT flops and takes LVT or SLVT only where a path needs
+   it. Expected: 0.4 to 0.6 mW. Cost: the tile's setup slack of +46 ps, of
+   which the repairs keep 10 ps.
+4. Clock gates in RVT: 0.16 mW. Cost: their enable setup, which holds.
+5. Spare slack. ``repair_timing -recover_power`` after the tree's repair gives
+   the slack beyond the margins to slower flavours and smaller cells, and the
+   repairs then run again at the same margins.
+6. Synthesis effort for area at 1.0 ns: no separate setting. The RVT-first
+   netlist is 20,597 cells against 20,882 for release 1.1.
+7. Registers that hold a value that does not change: the energy bits of the
+   tag load in every cycle at full load, though they change only after a
+   commit. A hold, with a flag per stage that renews them in the first block
+   after a commit, would save about 0.4 mW of clock pin power for 45 flags and
+   45 gates. Held back unless the flow's measures miss.
+
+Slow, heavily loaded nets. The 1.0 GHz tile has them: 113 flop outputs drive 15
+loads or more, and 258 reach 100 ps of slew or more at SS. The worst are the
+quotient registers of stage 1, x1 LVT flops with 17 to 21 loads in the prefix
+products and 180 to 200 ps of slew. Such an edge costs short-circuit power in
+every load as well as time. Repairing every slew to 100 ps
+(``REPAIR_MAX_SLEW=100``) gave 12.21 mW at sign-off against 11.71 mW without,
+since the buffers and larger flops cost more than the slow edges, so the build
+leaves them, and they meet timing. The power-recovered tile has 266 flop
+outputs over 100 ps at SS and 26 with 15 loads or more.
+
+Power is judged early with ``make lp-tile-stage-power``: the placed tile and the
+tile after its tree are simulated on the bench's vectors run at gate level, and
+their power at TT comes from that activity with wires estimated from the
+placement. The layout from placement to GDS takes about 20 s, so each variant of
+the tree was also taken to the routed, filled layout and judged by sign-off's
+own power run. The top's flow keeps release 1.1's flavours. With RVT named
+first, its global route overflowed by one track in the spine under tile 2, and
+its cells give 2.1 mW. The attempts and their figures are in ``runs/lp-1.rst``.

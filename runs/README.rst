@@ -234,6 +234,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 3446.7, 475.1, 476.0, 3581.8, 476.0 (own cells)
+   * - ``lp-1``
+     - release 1.3, first attempt: tile and top to sign-off, SIGNOFF PASS both (11.705 and 99.245 mW), project checks
+     - +45.4, +94.9
+     - 0
+     - +8.4, +13.1
+     - 7 tracks tile, 0 top
+     - 0
+     - 3472.4, 549.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

@@ -10,7 +10,8 @@ takes the valid candidate of least energy. The compositions come from a
 writes over AHB-Lite and swaps at a block boundary. The block is built on ASAP7.
 Release 1.1 adds a sticky compute-reset flag to the status register, made as a
 functional ECO on the routed top of release 1.0. Release 1.2 is a 1200 MHz speed grade of release 1.1 in
-the same outline, with the same pins and the same latency.
+the same outline, with the same pins and the same latency. Release 1.3 is release 1.1 at 1.0 GHz with its
+full-load power cut from 118.9 to 99.2 mW, with the same pins, latency and function.
 
 ![gokarna_dm, routed](doc/images/gokarna_dm.png)
 
@@ -22,12 +23,15 @@ has the notes for chip integration.
 
 Release 1.2 adds a second speed grade: the function of release 1.1 at a compute clock of 1200 MHz (833 ps),
 in the same outline, with the same pins and the same latency, so that a chip can take either grade
-([Release 1.2](#release-12-the-1200-mhz-grade)). The table gives both grades.
+([Release 1.2](#release-12-the-1200-mhz-grade)). Release 1.3 is the 1.0 GHz block of release 1.1 with its
+full-load power cut by 16.5% at the top and 11.2% in the tile, interchangeable with release 1.1
+([Release 1.3](#release-13-power-recovered)). The table gives all three.
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit c18da8b
-([runs/signoff-clean-4.rst](runs/signoff-clean-4.rst)), in which both levels of release 1.0 were rebuilt
+Every figure below comes from one `make signoff` run from a clean checkout of commit 84b1d1d
+([runs/signoff-clean-5.rst](runs/signoff-clean-5.rst)), in which both levels of release 1.0 were rebuilt
 from RTL to GDS and signed off whole, the ECO of release 1.1 was made on that top and signed off, and both
-levels of the 1200 MHz grade were built from RTL to GDS and signed off whole. The 1.0 GHz figures are those of
+levels of the 1200 MHz grade and of the power-recovered block were built from RTL to GDS and signed off
+whole. The 1.0 GHz figures are those of
 release 1.0, which equal those of the earlier clean runs ([runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)
 to [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)); release 1.1 differs only where
 [Release 1.1](#release-11) says. Sign-off figures are those of `signoff run` at each level. The top's
@@ -35,29 +39,30 @@ sign-off times the tiles by their Liberty views, and the flat timing script (`ch
 times the top and all eight tiles together. Where the grade's limit is the 1.0 GHz one, the limit column
 gives it once.
 
-| target | limit | 1.0 GHz (releases 1.0, 1.1) | 1200 MHz (release 1.2) |
-|---|---|---|---|
-| compute clock, setup at SS | 1.0 GHz or 1200 MHz (833 ps), 30 ps uncertainty, 5% OCV | tile +46.2 ps, top +99.7 ps, flat +34.7 ps | tile +38.4 ps, top +68.3 ps, flat +30.0 ps |
-| hold at FF | 8 ps uncertainty | tile +7.5 ps, top +12.0 ps, flat +8.0 ps | tile +7.8 ps, top +12.4 ps, flat +8.1 ps |
-| fabric clock, top | 500 MHz, 60 ps setup uncertainty | setup +305.0 ps at SS, +607.2 ps at FF; hold +36.7 ps at SS, +12.0 ps at FF | setup +319.4 ps at SS, +607.6 ps at FF; hold +36.9 ps at SS, +13.1 ps at FF |
-| shift mode | 100 MHz, both clocks | setup tile +1857 ps, top +1699 ps; hold as in func mode | setup tile +1848 ps, top +1639 ps; hold as in func mode |
-| latency, identical in every run | at most 52 cycles (1.0 GHz), at most 49 (grade) | 49 cycles, spread 0, in all 12 bench runs, and in the 96 runs of the top at other clock pairs (`make clock-ratios`, runs/clock-ratios-1.rst) | 49 cycles, spread 0, in all 12 bench runs at 0.833 ns (tile 46) |
-| throughput | one block per cycle | 100% | 100% |
-| index input delay, result output delay | 450 ps, 400 ps | met, slack +260.4 ps and +280.1 ps at SS | met, slack +130.2 ps and +87.1 ps at SS |
-| AHB-Lite input and output delay | 1.0 ns | met, slack +494.2 ps and +282.5 ps at SS | met, slack +443.3 ps and +282.8 ps at SS |
-| outline | tile 111.672 x 57.240 um, die 496.584 x 126.360 um (frozen) | equal (goals pass at both levels) | equal (goals pass at both levels) |
-| pins | those of release 1.0 at both levels | - | equal: every pin's layer, place and size (`make grade-footprint`) |
-| tile utilization, aspect | 58%, near 2:1 | 57.5%, 1.95:1 | 59.8% routed (57% placed), 1.95:1 |
-| channels between tiles | at most 12 um | 10.152 um between columns, 11.88 um spine | the same |
-| SLVT share | at most 32% of cells | 12.9% of the tile's cells | tile 17.1%, top 7.2%, block 16.9% |
-| idle power | at most 15% of full load | 4.9% (5.64 of 114.60 mW) | 5.3% (7.40 of 139.35 mW), bench at 0.833 ns |
-| quarter-load power | at most 40% of full load | 30.6% (35.05 mW) | 30.9% (43.00 mW) |
-| flops behind clock gates | at least 90% | 97.7% in the tile | 97.7% in the tile |
-| static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | tile 0.21%, top 1.07%, sum under 1.3% | tile 0.18%, top 1.31%, sum under 1.5% |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | tile M2-M6, top M2-M7 signals, M8-M9 power only | the same |
-| scan chains | every flop, balanced within 5% | 16 chains, 2100 to 2172 flops (3.4%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20, and for the grade the goals of 1.1's figures | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 |
-| size (estimate) | tile about 24,000 cells, top about 12,000 of its own | tile 20,086 synthesized, 22,088 placed; top 1,842 and 3,438 | tile 20,882 and 23,100; top 1,885 and 3,508 |
+| target | limit | 1.0 GHz (releases 1.0, 1.1) | 1200 MHz (release 1.2) | 1.0 GHz, power recovered (release 1.3) |
+|---|---|---|---|---|
+| compute clock, setup at SS | 1.0 GHz or 1200 MHz (833 ps), 30 ps uncertainty, 5% OCV | tile +46.2 ps, top +99.7 ps, flat +34.7 ps | tile +38.4 ps, top +68.3 ps, flat +30.0 ps | tile +45.4 ps, top +94.9 ps, flat +35.8 ps |
+| hold at FF | 8 ps uncertainty | tile +7.5 ps, top +12.0 ps, flat +8.0 ps | tile +7.8 ps, top +12.4 ps, flat +8.1 ps | tile +8.4 ps, top +13.1 ps, flat +6.9 ps |
+| fabric clock, top | 500 MHz, 60 ps setup uncertainty | setup +305.0 ps at SS, +607.2 ps at FF; hold +36.7 ps at SS, +12.0 ps at FF | setup +319.4 ps at SS, +607.6 ps at FF; hold +36.9 ps at SS, +13.1 ps at FF | setup +162.9 ps at SS, +513.4 ps at FF; hold +39.4 ps at SS, +14.2 ps at FF |
+| shift mode | 100 MHz, both clocks | setup tile +1857 ps, top +1699 ps; hold as in func mode | setup tile +1848 ps, top +1639 ps; hold as in func mode | setup tile +1800 ps, top +1640 ps; hold as in func mode |
+| latency, identical in every run | at most 52 cycles (1.0 GHz), at most 49 (grade and release 1.3) | 49 cycles, spread 0, in all 12 bench runs, and in the 96 runs of the top at other clock pairs (`make clock-ratios`, runs/clock-ratios-1.rst) | 49 cycles, spread 0, in all 12 bench runs at 0.833 ns (tile 46) | 49 cycles, spread 0, in all 12 bench runs at 1.0 ns (tile 46) |
+| throughput | one block per cycle | 100% | 100% | 100% |
+| index input delay, result output delay | 450 ps, 400 ps | met, slack +260.4 ps and +280.1 ps at SS | met, slack +130.2 ps and +87.1 ps at SS | met, slack +263.9 ps and +224.4 ps at SS |
+| AHB-Lite input and output delay | 1.0 ns | met, slack +494.2 ps and +282.5 ps at SS | met, slack +443.3 ps and +282.8 ps at SS | met, slack +160.1 ps and +136.8 ps at SS |
+| outline | tile 111.672 x 57.240 um, die 496.584 x 126.360 um (frozen) | equal (goals pass at both levels) | equal (goals pass at both levels) | equal (goals pass at both levels) |
+| pins | those of release 1.0 at both levels | - | equal: every pin's layer, place and size (`make grade-footprint`) | equal: every pin's layer, place and size (`make lp-footprint`) |
+| tile utilization, aspect | 58%, near 2:1 | 57.5%, 1.95:1 | 59.8% routed (57% placed), 1.95:1 | 58.0% routed, 1.95:1 |
+| channels between tiles | at most 12 um | 10.152 um between columns, 11.88 um spine | the same | the same |
+| SLVT share | at most 32% of cells | 12.9% of the tile's cells | tile 17.1%, top 7.2%, block 16.9% | tile 11.0%, top 1.6%, block 10.8% |
+| idle power | at most 15% of full load | 4.9% (5.64 of 114.60 mW) | 5.3% (7.40 of 139.35 mW), bench at 0.833 ns | 4.3% (4.43 of 102.18 mW) |
+| quarter-load power | at most 40% of full load | 30.6% (35.05 mW) | 30.9% (43.00 mW) | 30.3% (30.94 mW) |
+| flops behind clock gates | at least 90% | 97.7% in the tile | 97.7% in the tile | 97.7% in the tile |
+| static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | tile 0.21%, top 1.07%, sum under 1.3% | tile 0.18%, top 1.31%, sum under 1.5% | tile 0.14%, top 0.95%, sum under 1.1% |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | tile M2-M6, top M2-M7 signals, M8-M9 power only | the same | the same |
+| scan chains | every flop, balanced within 5% | 16 chains, 2100 to 2172 flops (3.4%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20, and for the grade the goals of 1.1's figures | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 |
+| size (estimate) | tile about 24,000 cells, top about 12,000 of its own | tile 20,086 synthesized, 22,088 placed; top 1,842 and 3,438 | tile 20,882 and 23,100; top 1,885 and 3,508 | tile 20,597 and 22,957; top 1,856 and 4,129 |
+| full-load power at TT, sign-off's `power_mw` on the workload runs | tile at most 11.86 mW and top at most 107.0 mW (release 1.3 only) | tile 13.18 mW, top 118.93 mW (release 1.1) | tile 16.07 mW, top 143.5 mW | tile 11.705 mW (-11.2%), top 99.245 mW (-16.5%) |
 
 The block holds about 180,100 placed cells (eight tiles of 22,088 and the top's 3,438, taps and fill left
 out) against the 204,000 first planned, with `CANDIDATES` at its maximum of 8, and the plan was corrected
@@ -129,15 +134,60 @@ the catch depends on the phase between the clocks. The grade's configuration the
 clock of 2.02 ns (1% slower than its limit) and the other eleven runs at 2.0 ns, and then catches 28 of 30
 and 20 of 20, as release 1.1 does. Goals in both grade configurations hold those bars.
 
+## Release 1.3, power recovered
+
+Release 1.3 is release 1.1 (the frozen RTL with `eco/rtl.patch`) at 1.0 GHz with its full-load power cut by at
+least 10%, and every limit of the 1.0 GHz block kept: clocks and uncertainties, port budgets, outlines, pins
+and pin order, tile placement and channels, Vt, gating, IR, layer and scan limits, `CANDIDATES` 8 and a latency
+of 49 cycles. Releases 1.0 to 1.2 stay as they are. It is built beside them (`make lp-signoff`) in
+`build/tile_lp` and `build/top_lp`, and signed off as `dm_tile_lp` and `gokarna_dm_lp`
+([signoff/dm_tile_lp.toml](signoff/dm_tile_lp.toml), [signoff/gokarna_dm_lp.toml](signoff/gokarna_dm_lp.toml)),
+each including the locked limits of its name. The tile keeps the module name `dm_tile`; its views are committed
+in `views/lp`, and the top reads them. The power goals are sign-off's `power_mw` at TT on the locked workload
+runs: the tile at most 11.86 mW and the top at most 107.0 mW, 10% under release 1.1.
+
+![gokarna_dm, power recovered, routed](doc/images/gokarna_dm_lp.png)
+
+The plan (doc/plan.rst, Power recovery) started from sign-off's instance power of release 1.1
+(`checks/power_breakdown.py`). In the tile the flops gave 48%, four fifths of it at their clock pins, and the
+236 BUFx12 leaf drivers 20%. In the top the two library memories gave 8.3 of the top's own 10.5 mW, because
+their clocks ran in every cycle while their enables were high in under 1% of them. The first attempt
+([runs/lp-1.rst](runs/lp-1.rst)) met both goals with four flow measures in the tile and one RTL patch at the
+top:
+
+- the tile synthesized and laid out with RVT named first, so that only late paths take LVT or SLVT, and
+  `repair_timing -recover_power` after the tree's repair giving spare slack back;
+- the tile's tree built as in release 1.1, then each leaf driver resized from BUFx12 LVT to BUFx4 RVT, which
+  keeps the tree's shape (0.95 mW saved, where trees built from smaller or RVT cells had more leaves and saved
+  0.1 to 0.5 mW);
+- the tile's 49 clock gates in RVT (0.16 mW);
+- `lp/rtl.patch`, applied after `eco/rtl.patch`, which puts a clock gate on each port of both library
+  memories, enabled by that port's enable (8.05 mW at the top).
+
+The bench, test data and both ECO patches are unchanged, and the patched top passes the locked bench at
+latency 49 with coverage at 100% and mutants at 28 of 30 and 20 of 20. The energy hold of the plan's measure 7
+was not needed and was not tried.
+
+| power at TT, mW | release 1.1 | release 1.3 |
+|---|---|---|
+| tile, sign-off (`test=vectors`) | 13.183 | 11.705 |
+| tile: flops, logic, tree, gates | 6.335, 3.191, 2.667, 0.469 | 6.016, 3.071, 1.706, 0.334 |
+| top, sign-off (`test=workload`, tiles at their own runs' power) | 118.925 | 99.245 |
+| top: library memories (Liberty and fixed share), top's own cells | 11.33, 2.14 | 3.28, 2.33 |
+| standard cells at full load (`make power-ratios`) | 114.61 | 102.18 |
+| sequential, combinational, clock | 55.50, 31.61, 27.49 | 52.88, 30.93, 18.37 |
+| leakage of the standard cells at TT, at SS (`make lp-leakage`) | 0.354, 2.910 | 0.229, 1.703 |
+
 ## Status
 
 `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm` (release 1.0, unchanged), `SIGNOFF PASS gokarna_dm-eco`
-(release 1.1), `SIGNOFF PASS dm_tile_1200` and `SIGNOFF PASS gokarna_dm_1200` (release 1.2) come from the one
-clean `make signoff` run above, and every project script passed in it, on all three tops. All five passed the
-release bars on that build ([runs/release-4.rst](runs/release-4.rst)). signoff/pending is empty and there is
-no tb/pending. The RTL of release 1.0 is frozen (commit 9679074 for the top, 70a8d67 for the tile) and has not
-changed since; releases 1.1 and 1.2 change it only through `eco/rtl.patch`. The benches, `eco/rtl.patch` and
-`eco/bench.patch` are frozen too, beside the RTL.
+(release 1.1), `SIGNOFF PASS dm_tile_1200` and `SIGNOFF PASS gokarna_dm_1200` (release 1.2), `SIGNOFF PASS
+dm_tile_lp` and `SIGNOFF PASS gokarna_dm_lp` (release 1.3) come from the one clean `make signoff` run above,
+and every project script passed in it, on all four tops. All seven passed the release bars on that build
+([runs/release-5.rst](runs/release-5.rst)). signoff/pending is empty and there is no tb/pending. The RTL of
+release 1.0 is frozen (commit 9679074 for the top, 70a8d67 for the tile) and has not changed since; releases
+1.1 and 1.2 change it only through `eco/rtl.patch`, and release 1.3 through `eco/rtl.patch` and then
+`lp/rtl.patch`. The benches, `eco/rtl.patch` and `eco/bench.patch` are frozen too, beside the RTL.
 
 Open items and known weaknesses:
 
@@ -174,7 +224,30 @@ Open items and known weaknesses:
   crossing link's `free` term; at 2.02 ns it catches it. Swept by hand, the run catches it at some fabric
   periods and not at others (caught at 1.99, 2.02, 2.03 and 2.05 ns, missed at 1.95, 2.0, 2.01, 2.04 and 2.06
   ns), so the catch depends on the phase between the clocks: the locked bench has no run that sweeps an
-  access over the handshake's closing edges. [runs/grade-1.rst](runs/grade-1.rst) has the sweep.
+  access over the handshake's closing edges. [runs/grade-1.rst](runs/grade-1.rst) has the sweep. The project's
+  own `make link-sweep` (`tests/link/`) now drives the link alone and puts a second request at every `hclk`
+  edge from 4 before req falls to 4 after the synchronized ack falls, at 16 phases between the clocks and the
+  six clock pairs of `make clock-ratios` (768 to 864 points a pair). The link with that mutant planted by hand
+  fails it at all six pairs, 0.833/2.0 and 1.0/2.0 ns among them, and CI runs it. It stands outside the
+  locked bench, so sign-off does not count it, and the grade keeps its `ahb` run at 2.02 ns.
+- The link sweep checks the holding register against the declared crossing: never written while req is high,
+  nor between the compute side's synchronized req rising and its copy. The link does rewrite it on a commit
+  while the last handshake is still closing (req low, synchronized ack high), which that contract allows.
+  The second rule has been seen to bite only on a faulty link, since the sweep applies no compute reset after
+  start-up, so a compute reset in the middle of a handshake is not swept there. A change of the register at
+  the exact edge of the copy is not flagged.
+- Release 1.3's tile draws 11.705 mW against its goal of 11.86 mW, 1.3% under it; the top has 7.3% in hand.
+  Sign-off's power leaves out glitches, and the memories' power comes from their typical Liberty (1.345 pJ
+  an edge at each clock pin) and the fixed 1.5 mW each, so the 8.05 mW saved at the memories holds only if a
+  real memory's idle clock pin costs what that view says.
+- In release 1.3 the memories' clocks come later, behind their gates, so the top has 1,302 hold buffers
+  (577 in release 1.1), most on the memories' inputs. The `hclk` setup slack at SS fell from +266.4 to
+  +162.9 ps and the AHB-Lite ports' from +494.2 and +282.5 to +160.1 and +136.8 ps.
+- The stage estimate of `make lp-tile-stage-power` reads the tile after its tree within 2% of sign-off, but
+  reads the placed tile's flops too high on ideal clocks, so measures were judged after the tree.
+- The 1.0 GHz tiles keep slow, heavily loaded flop nets: 113 flop outputs of release 1.0's tile drive 15
+  loads or more, and 258 reach 100 ps of slew at SS (266 in release 1.3). Repairing them to 100 ps cost 0.50
+  mW more than they do ([runs/lp-1.rst](runs/lp-1.rst)), and they meet timing.
 - The grade's static drop at the top (1.31%, each tile at its own run's 16.07 mW) and the tile's own (0.18%)
   add up to 1.49%, close to the top's 1.5% share; a chip whose bumps or grid are weaker than the model of
   [doc/integration.rst](doc/integration.rst) has no margin left there.
@@ -189,6 +262,7 @@ Open items and known weaknesses:
 | 1.1 | 471af45 | [signoff-clean-2](runs/signoff-clean-2.rst), from a clean checkout of 1a16049, 59 minutes | [release-2](runs/release-2.rst), the release bars of all three on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, all also under `--release` |
 | 1.1, benches of 0ed755b | 0ed755b | [signoff-clean-3](runs/signoff-clean-3.rst), from a clean checkout of 0ed755b, 48 minutes | [release-3](runs/release-3.rst), the release bars of all three on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, all also under `--release`, record unchanged |
 | 1.2 (1200 MHz grade) | c18da8b | [signoff-clean-4](runs/signoff-clean-4.rst), from a clean checkout of c18da8b, 82 minutes, all five configurations | [release-4](runs/release-4.rst), the release bars of all five on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, `SIGNOFF PASS dm_tile_1200`, `SIGNOFF PASS gokarna_dm_1200`, all also under `--release`, record unchanged for 1.0 and 1.1 |
+| 1.3 (power recovered) | 84b1d1d | [signoff-clean-5](runs/signoff-clean-5.rst), from a clean checkout of 84b1d1d, all seven configurations | [release-5](runs/release-5.rst), the release bars of all seven on that build | `SIGNOFF PASS` for `dm_tile`, `gokarna_dm`, `gokarna_dm-eco`, `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_lp` and `gokarna_dm_lp`, all also under `--release`, record unchanged for 1.0 to 1.2 |
 
 Each release is named by its commit on main. Commit 6b2e17d holds the sources of the first clean run with
 the figures that it recorded, and commit 471af45 those of the second with the ECO's recorded figures.
@@ -202,18 +276,21 @@ compared byte for byte with the builds of 471af45, which are gone; their figures
 layouts and views of release 1.1 stand as released at 471af45. Release 1.2 is commit c18da8b, whose sources
 the fourth clean run built and whose `runs/signoff.csv` holds the grade's recorded figures; the commits after
 it change documents and run records only. That run rebuilt releases 1.0 and 1.1 with routed files equal byte
-for byte to those of the third, and the figures in this README now come from it.
+for byte to those of the third. Release 1.3 is commit 84b1d1d, whose sources the fifth clean run built and
+whose `runs/signoff.csv` holds its recorded figures; that run rebuilt releases 1.0 to 1.2 with routed files
+equal byte for byte to those of the fourth, and the figures in this README now come from it.
 
 ## Hand-off views
 
-`make handoff` writes release 1.1 under `build/handoff/`, release 1.0 under `build/handoff-1.0/` and release
-1.2 under `build/handoff-1.2/`: for each level the GDS, the LEF abstract, Liberty views at SS, TT and FF (each
+`make handoff` writes release 1.1 under `build/handoff/`, release 1.0 under `build/handoff-1.0/`, release
+1.2 under `build/handoff-1.2/` and release 1.3 under `build/handoff-1.3/`: for each level the GDS, the LEF abstract, Liberty views at SS, TT and FF (each
 written in a session of its own with no port drivers), the routed netlist with its scan flops and lockups, and
 the SPEF and the effective SDC of each mode and corner that sign-off read, with a `SHA256SUMS` manifest.
 `build/handoff/changed-from-1.0.txt` lists the files that release 1.1 changed: the top's GDS, netlist, three
 Liberty views and three extractions. The table of files is in [doc/integration.rst](doc/integration.rst),
-which also says what differs between the grades. The tile's abstract and Liberty views are also committed in
-`views/` (1.0 GHz) and `views/1200` (the grade), from which the tops' flows read them.
+which also says what differs between the grades and what release 1.3 changes. The tile's abstract and Liberty
+views are also committed in `views/` (1.0 GHz), `views/1200` (the grade) and `views/lp` (release 1.3), from
+which the tops' flows read them.
 
 ## Building
 
@@ -225,10 +302,10 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the benches at other clock ratios and their faulty copies, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts; for the 1200 MHz grade its constraints check and check scripts, the function checks of both levels and both levels placed with their early sign-off |
-| `make signoff` | every level from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts, then the ECO of release 1.1 with its whole sign-off and the scripts on its layout, then both levels of the 1200 MHz grade with their whole sign-offs, scripts and footprint check (82 minutes on 8 threads in runs/signoff-clean-4.rst) |
-| `make release` | the release bars of both levels, of the ECO and of both grade levels on the build that `make signoff` left |
-| `make handoff` | the hand-off views of both releases under `build/handoff/` and `build/handoff-1.0/` |
+| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the benches at other clock ratios and their faulty copies, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts; for the 1200 MHz grade its constraints check and check scripts, the function checks of both levels and both levels placed with their early sign-off; the fabric link's sweep and its faulty links; for release 1.3 its patched sources, check scripts, the function checks of both levels and both levels placed with their early sign-off |
+| `make signoff` | every level of release 1.0 from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts; then, side by side, the ECO of release 1.1 with its whole sign-off and scripts followed by both levels of the 1200 MHz grade, and both levels of release 1.3 with their whole sign-offs, scripts and footprint checks; then the leakage at SS of releases 1.1 and 1.3 (runs/signoff-clean-5.rst) |
+| `make release` | the release bars of all seven configurations on the build that `make signoff` left, in two streams |
+| `make handoff` | the hand-off views of all four releases under `build/handoff-1.0/`, `build/handoff/`, `build/handoff-1.2/` and `build/handoff-1.3/` |
 | `make tile-final`, `make top-final`, `make eco` | one level from RTL to GDS, or the ECO on the routed top |
 | `make tile-signoff`, `make top-signoff`, `make eco-signoff` | the whole sign-off of one level or of the ECO |
 | `make eco-checks`, `make eco-gates` | the project's scripts on the ECO layout, and the `creset` run with RSTDET's cases on its routed netlists |
@@ -236,6 +313,10 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make grade-checks`, `make grade-footprint` | the project's scripts on the grade (tile gating, Vt, chains, flush and equivalence; top chains, Vt of each level and of the block, floorplan, crossings, port timing, flat timing, reset, power ratios at 0.833 ns, shift power), and the footprint and pins of both grade abstracts against release 1.0's |
 | `make grade-baseline` | release 1.0's placed and routed layouts timed under the grade's constraints, the starting point of the grade's plan |
 | `make grade-sdc`, `make grade-sdc-check`, `make grade-check-scripts` | the grade's constraints written from the 1.0 GHz files, checked against them, and the grade's checks on bad inputs |
+| `make lp-signoff` | release 1.3 alone: both levels from RTL to GDS in `build/tile_lp` and `build/top_lp`, the tile's views into `views/lp`, both whole sign-offs, `make lp-checks` and `make lp-footprint` |
+| `make lp-checks`, `make lp-footprint`, `make lp-leakage` | the project's scripts on release 1.3 (as for the grade, power ratios at 1.0 ns), the footprint and pins of both abstracts against release 1.0's, and leakage at SS of releases 1.1 and 1.3 |
+| `make lp-tile-stage-power` | the power of the placed tile and of the tile after its tree, on the vectors run simulated on each stage's netlist |
+| `make link-sweep`, `make link-sweep-faults` | the fabric link of release 1.1 alone, a second request at every hclk edge around the close of a handshake, 16 clock phases, the six clock pairs of `make clock-ratios`; and the two faulty links that it must catch |
 | `make clock-ratios` | the top bench of release 1.1 at six `clk`/`hclk` pairs, of release 1.0 at two, and the tile's bench at three compute periods (117 runs, 8 s on 4 processes in runs/clock-ratios-1.rst) |
 | `make clock-ratios-faults` | four faulty copies (a bench with `hclk` tied to the compute period, three faults of the RTL between the clocks), each of which must fail `make clock-ratios` |
 | `make clock-ratios-2to1` | the same RTL faults under release 1.1's bench as released, with `hclk` at twice the compute period, reported caught or not |
