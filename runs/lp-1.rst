@@ -52,6 +52,10 @@ variants were judged after the tree.
 Tile
 ----
 
+Placed, before the tree, the tile was 5.3 ps short at SS with scan, gates, OCV and uncertainty (0.5% of the
+period, within the 5% allowed) and the top was met by 29.9 ps. After the tree and its repairs the tile had
++34.0 ps.
+
 ``SIGNOFF PASS dm_tile_lp`` with ``--record``: 27 checks passed, power 11.705 mW at TT on ``test=vectors`` (goal
 at most 11.86 mW, release 1.1 13.183 mW), setup +45.4 ps at SS, hold +8.4 ps at FF, 20,597 cells synthesized
 and 22,957 placed, 74,373 um of wire. Global routing ended with 7 tracks over on 7 gcell edges and none short,
