@@ -242,6 +242,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - 7 tracks tile, 0 top
      - 0
      - 3472.4, 549.0 (own cells)
+   * - ``signoff-clean-5``
+     - clean ``make signoff`` of all seven configurations in two streams, PASS (tile, top, ECO top, grade tile, grade top, release 1.3 tile and top), record unchanged
+     - +46.2, +99.7, +99.7, +38.4, +68.3, +45.4, +94.9
+     - 0
+     - +7.5, +12.0, +12.0, +7.8, +12.4, +8.4, +13.1
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0, 3581.8, 476.0, 3472.4, 549.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
