@@ -250,6 +250,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 3446.7, 475.1, 476.0, 3581.8, 476.0, 3472.4, 549.0 (own cells)
+   * - ``release-5``
+     - release bars of all seven configurations on that build, PASS; hand-off of releases 1.0 to 1.3
+     - +46.2, +99.7, +99.7, +38.4, +68.3, +45.4, +94.9
+     - 0
+     - +7.5, +12.0, +12.0, +7.8, +12.4, +8.4, +13.1
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0, 3581.8, 476.0, 3472.4, 549.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
