@@ -71,7 +71,9 @@ two SRAMs rather than in flops and the selection compares only eight candidates,
 cells are buffers on the spine. The locked cell limits (48,000 for the tile, 24,000 for the top) are
 ceilings at twice these estimates. No logic was added or removed to move a count. The 1200 MHz grade holds
 about 188,300 placed cells (eight tiles of 23,100 and the top's 3,508), since synthesis for 833 ps built
-more cells (20,882 against 20,086 in the tile).
+more cells (20,882 against 20,086 in the tile). Release 1.3 holds about 187,800 placed cells (eight tiles of
+22,957 and the top's 4,129); its tile synthesized to 20,597 cells with RVT named first, and its top gained
+hold and tree buffers around the memories' clock gates.
 
 ## Release 1.1
 
