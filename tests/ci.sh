@@ -69,6 +69,11 @@ report clock-ratios-faults
 step link-sweep make link-sweep link-sweep-faults
 report link-sweep
 
+# release 1.3's link with its feeder under a compute reset swept over each handshake, and the faulty links it
+# must catch
+step link-reset-sweep make link-reset-sweep link-reset-sweep-faults
+report link-reset-sweep
+
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off
 step tile-flow make ci-tile build/tile/place.odb
 report tile-flow
