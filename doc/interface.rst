@@ -384,6 +384,9 @@ Reserved register bits read 0 and ignore writes.
      - the crossing channel is busy, and then until the compute domain
        answers
      - CRST = 1 in the data phase, or CRST rises while held
+   * - ``ID`` read, write
+     - never
+     - never
    * - library write
      - PENDING = 1 or SYNCED = 0
      - never (a compute reset does not affect it)
@@ -429,7 +432,11 @@ Address map
      - ``NOVALID``
      - RW
      - no-valid block count, cleared by a write
-   * - 0x014 to 0x3FF
+   * - 0x014
+     - ``ID``
+     - RO
+     - design code and release
+   * - 0x018 to 0x3FF
      - none
      -
      - ERROR
@@ -445,9 +452,9 @@ Address map
 Registers
 ---------
 
-All registers except ``NOVALID`` are in the fabric domain and take their reset
-values at a fabric reset. ``NOVALID`` is in the compute domain and is cleared by
-a compute reset.
+All registers except ``NOVALID`` and ``ID`` are in the fabric domain and take
+their reset values at a fabric reset. ``NOVALID`` is in the compute domain and is
+cleared by a compute reset. ``ID`` holds constants and has no reset.
 
 .. list-table:: SET (0x000)
    :header-rows: 1
@@ -553,6 +560,49 @@ a compute reset.
        ``out_none`` = 1 since the last clear or compute reset. The count stops
        at 0xFFFFFFFF. A write with any data clears it.
 
+.. list-table:: ID (0x014)
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - bits
+     - access
+     - value
+     - meaning
+   * - 31:16
+     - RO
+     - 0x444D
+     - DESIGN. Design code, the ASCII letters "DM".
+   * - 15:8
+     - RO
+     - 0
+     - Reserved.
+   * - 7:4
+     - RO
+     - 1
+     - MAJOR. Major number of the release.
+   * - 3:0
+     - RO
+     - 4
+     - MINOR. Minor number of the release.
+
+``ID`` is added in release 1.4, which reads 0x444D0014. A word read of ``ID``
+is a plain register read. It completes with OKAY and no wait state and returns
+the value above in every state of the block: while a commit is pending, while
+CRST = 1, while SYNCED = 0, and after a fabric reset from the first transfer that
+the slave takes. A word write completes with OKAY and no wait state and has no
+effect. Other sizes and addresses with ``haddr[1:0]`` not 0 get ERROR, as for
+every register.
+
+MAJOR and MINOR together form the release field, which each release sets. Each
+of its eight bits is driven by a gate of its own with a tie-high and a tie-low
+spare cell beside it. A later metal-only ECO can therefore change any release
+bit by wiring alone, moving one gate input from the tie-low net to the tie-high
+net or back.
+
+Releases 1.0 to 1.3 have no ``ID``, and neither has the spare-cell build of
+release 1.4 before its ECO. They answer every read and write at 0x014 with
+ERROR.
+
 Library
 -------
 
@@ -634,6 +684,25 @@ the old parameters in every tile, and every index accepted at or after X uses
 the new ones. X lies after the ``CTRL`` write completes and before PENDING is
 read as 0. The stream has no gap, and no block mixes two parameter sets.
 
+Release identification
+----------------------
+
+A driver identifies the block before it uses any other register:
+
+#. Read ``ID`` (0x014) with a word read.
+#. If the read gets ERROR, the block is release 1.3 or earlier. The processor
+   sees the ERROR as a bus error, so the driver must be able to take one at this
+   read. Releases 1.1 to 1.3 have the same registers and cannot be told apart by
+   software. Release 1.0 is told from them by RSTDET. After a compute reset that
+   ``STATUS`` showed as CRST = 1, release 1.0 reads bit 4 of ``STATUS`` as 0,
+   and the later releases read it as 1 until software clears it.
+#. If the read gets OKAY, compare bits 31:16 with DESIGN = 0x444D. Bits 7:0 give
+   the release only when DESIGN matches, as MAJOR in bits 7:4 and MINOR in bits
+   3:0 (0x14 for release 1.4). Bits 15:8 are reserved and are masked before any
+   comparison. A word with another DESIGN did not come from Gokarna-DM, for
+   example because the chip's decoder maps another slave at this base, and the
+   driver must not use its bits 7:0.
+
 Resets
 ------
 
@@ -704,8 +773,8 @@ While CRST = 1:
   those already held when CRST rises. No commit starts.
 * SYNCED is 1, so library writes proceed with no wait state. Software can
   preload the shadow copy while the compute domain is held in reset.
-* ``SET``, ``CAND_EN``, ``CTRL`` reads and ``STATUS`` accesses behave as
-  usual.
+* ``SET``, ``CAND_EN``, ``CTRL`` reads, ``STATUS`` accesses and ``ID``
+  accesses behave as usual.
 
 The fabric acts on the compute reset from h2, one ``hclk`` cycle before
 ``STATUS`` shows it. A ``CTRL`` write, library read or ``NOVALID`` access that
@@ -932,3 +1001,12 @@ follows.
      - In the first cycle with CRST = 0 a read returns RSTDET = 1. A clear
        completing at the edge that ends that cycle clears RSTDET, and a read
        in the next cycle returns 0.
+   * - ``ID`` access in the first ``hclk`` cycle after a fabric reset (1.4)
+     - An ordinary register access. A read completing at edge a + k + 2, the
+       earliest, returns 0x444D0014 with OKAY, and a write completing there has
+       no effect. A transfer captured at edge a + k is held until then, like
+       any other.
+   * - ``ID`` access as CRST rises or falls (1.4)
+     - An ordinary register access. Reads and writes complete with OKAY and no
+       wait state in every cycle, including the first in which the fabric acts
+       on the compute reset and the first with CRST = 0.
