@@ -371,3 +371,7 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 # the hand-off's definitions above
 include flow/grade/grade.mk
 include flow/lp/lp.mk
+include id/id.mk
+include flow/spare/spare.mk
+include tests/gds/gds.mk
+include tests/spares/spares.mk

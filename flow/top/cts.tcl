@@ -39,10 +39,12 @@ foreach inst [$block getInsts] {
     set term [$inst findITerm $pin]
     # behind a clock gate of its own, the gate's clock pin moves instead
     set driver [[$term getNet] getFirstOutput]
+    set gated 0
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       set term [[$driver getInst] findITerm CLK]
+      set gated 1
     }
-    lappend sram_clocks $term [tree_port $term]
+    lappend sram_clocks $term [tree_port $term] $gated
     $term disconnect
   }
 }
@@ -65,7 +67,7 @@ foreach inst [$block getInsts] {
 # Each SRAM clock pin joins the register tree at the earliest leaf whose driver stands within 50 um of it, or
 # else at the nearest leaf. An early clock eases the SRAM's 50 ps of hold at its inputs, and its read data
 # have time to spare.
-foreach {term port} $sram_clocks {
+foreach {term port gated} $sram_clocks {
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -90,6 +92,17 @@ foreach {term port} $sram_clocks {
     set leaf [lindex [lsort -integer -index 1 $leaves] 0]
   }
   lassign $leaf net distance arrival
+
+  # A gate taken from a leaf clocks its SRAM a gate's delay after the registers there. CTS_MACRO_GATE_LEVEL
+  # takes it that many buffers nearer the root, short of the port's own net.
+  if {$gated && [info exists ::env(CTS_MACRO_GATE_LEVEL)]} {
+    for {set level 0} {$level < $::env(CTS_MACRO_GATE_LEVEL)} {incr level} {
+      set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      if {[llength [$upper getBTerms]]} break
+      set net $upper
+    }
+    set arrival [get_property [get_pins [[[$net getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+  }
   $term connect $net
   puts [format "cts: %s/%s on %s, %.1f um from its driver, which the clock reaches at %.1f ps" \
     [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] [expr {double($distance) / $dbu}] $arrival]
