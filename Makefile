@@ -295,10 +295,12 @@ power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	@echo "PASS power-scripts: every case failed as expected"
 
 # every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks.
-# Release 1.0 comes first; then releases 1.1 and 1.2 in one stream and release 1.3 in another, side by side,
-# which share only what is built before them. After a change that moves a level's figures,
-# TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_SIGNOFF_FLAGS) renews runs/signoff.csv.
-.PHONY: signoff release handoff signoff-1v1-1v2 release-1v0-1v1 release-1v2-1v3
+# Release 1.0 comes first; then releases 1.1 and 1.2, release 1.3, and release 1.4 with its base, in streams
+# side by side, which share only what is built before them. After a change that moves a level's figures,
+# TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_, SP_, SE_SIGNOFF_FLAGS) renews
+# runs/signoff.csv.
+SIGNOFF_STREAMS ?= 3
+.PHONY: signoff release handoff signoff-1v1-1v2 signoff-1v4 release-1v0-1v1 release-1v2-1v3 release-1v4
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-handoff
@@ -308,18 +310,21 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
-	$(MAKE) eco top-views lp-src
-	$(MAKE) -j2 signoff-1v1-1v2 lp-signoff
+	$(MAKE) eco top-views lp-src id-src
+	$(MAKE) -j$(SIGNOFF_STREAMS) signoff-1v1-1v2 lp-signoff signoff-1v4
 	$(MAKE) lp-leakage
 signoff-1v1-1v2:
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
 	$(MAKE) grade-signoff
+signoff-1v4:
+	$(MAKE) spare-signoff
+	$(MAKE) spare-eco-all
 
 # the release bars of every level on the build that make signoff left, each run compared with runs/signoff.csv,
 # in the same two streams
 release:
-	$(MAKE) -j2 release-1v0-1v1 release-1v2-1v3
+	$(MAKE) -j$(SIGNOFF_STREAMS) release-1v0-1v1 release-1v2-1v3 release-1v4
 release-1v0-1v1:
 	$(MAKE) tile-signoff TILE_SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(TILE)/signoff-release
 	$(MAKE) top-signoff TOP_SIGNOFF_FLAGS=--release TOP_SIGNOFF_OUT=$(TOP)/signoff-release
@@ -327,6 +332,9 @@ release-1v0-1v1:
 release-1v2-1v3:
 	$(MAKE) grade-release
 	$(MAKE) lp-release
+release-1v4:
+	$(MAKE) spare-release
+	$(MAKE) spare-eco-release
 
 # Hand-off views of both levels: GDS, abstract, timing views at each corner, the routed netlist with its scan
 # flops and lockups, and the extraction and the constraints of each mode and corner as sign-off read them, which
@@ -366,6 +374,8 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	  "$$(wc -l < $(HANDOFF)/changed-from-1.0.txt) changed from release 1.0 ($(HANDOFF_1V0))"
 	$(MAKE) grade-handoff
 	$(MAKE) lp-handoff
+	$(MAKE) spare-handoff
+	$(MAKE) spare-eco-handoff
 
 # release 1.2, the 1200 MHz speed grade, and release 1.3, the power-recovered block; read last, since they take
 # the hand-off's definitions above

@@ -59,6 +59,14 @@ report lp-src
 step lp-tile-function signoff run signoff/dm_tile_lp.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_lp-function" &
 step lp-top-function signoff run signoff/gokarna_dm_lp.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_lp-function" &
 
+# release 1.4: the ID patches still apply, the patched bench fails on release 1.3 as it must, and the function
+# checks of both base levels and of the ECO's top
+step id-src make id-src id-bench-before
+report id-src
+step spare-tile-function signoff run signoff/dm_tile_spare.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_spare-function" &
+step spare-top-function signoff run signoff/gokarna_dm_spare.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_spare-function" &
+step spare-eco-function signoff run signoff/gokarna_dm_spare_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_spare-eco-function" &
+
 # the benches at other clock ratios, and the faulty copies that they must catch
 step clock-ratios make clock-ratios
 report clock-ratios
@@ -108,6 +116,19 @@ report lp-top-flow
 step lp-top-early signoff run signoff/gokarna_dm_lp.toml --early build/top_lp/place.def -j "$THREADS" --out "$logs/gokarna_dm_lp-early"
 report lp-top-early
 
+# release 1.4's base: the tile and the top through placement with their spare islands, each with its early
+# sign-off, and the spare check on its good and bad cases
+step spare-tile-flow make build/tile_spare/place.odb build/tile_spare/place.def
+report spare-tile-flow
+step spare-tile-early signoff run signoff/dm_tile_spare.toml --early build/tile_spare/place.def -j "$THREADS" --out "$logs/dm_tile_spare-early"
+report spare-tile-early
+step spare-top-flow make build/top_spare/place.odb build/top_spare/place.def
+report spare-top-flow
+step spare-top-early signoff run signoff/gokarna_dm_spare.toml --early build/top_spare/place.def -j "$THREADS" --out "$logs/gokarna_dm_spare-early"
+report spare-top-early
+step spare-checks make spares-check-scripts
+report spare-checks
+
 # floorplan and scan targets of the placed design, and the project's own checks
 step floorplan make check-floorplan-ci
 report floorplan
@@ -124,6 +145,9 @@ report grade-tile-function
 report grade-top-function
 report lp-tile-function
 report lp-top-function
+report spare-tile-function
+report spare-top-function
+report spare-eco-function
 
 [ "${#missed[@]}" -eq 0 ] || echo "missed: ${missed[*]}"
 echo "$passed passed, $failed failed"

@@ -117,8 +117,10 @@ $(SP_TOP)/cts.odb: flow/top/cts.tcl $(SP_TOP)/stitch.odb $(SP_TOP_SESSION) $(SP_
 	$(call logged,$(sp_top_env) CTS_MACRO_GATE_LEVEL=$(SP_MACRO_GATE_LEVEL) $(LAYOUT) $<,$(SP_TOP)/cts.log)
 $(SP_TOP)/route.odb: flow/top/route.tcl $(SP_TOP)/cts.odb $(SP_TOP_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
 	$(call logged,$(sp_top_env) $(LAYOUT) $<,$(SP_TOP)/route.log)
+# the index inputs' hold with the margin that the flat check needs (runs/spare-1.rst)
+SP_PORT_HOLD_MARGIN := 20
 $(SP_TOP)/eco.odb: flow/top/eco.tcl $(SP_TOP)/route.odb $(SP_TOP_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
-	$(call logged,$(sp_top_env) $(LAYOUT) $<,$(SP_TOP)/eco.log)
+	$(call logged,$(sp_top_env) PORT_HOLD_MARGIN=$(SP_PORT_HOLD_MARGIN) $(LAYOUT) $<,$(SP_TOP)/eco.log)
 # The tile's abstract covers its whole outline on the RVT implant layers too, so the top's filler needs that
 # flavour's cells beside it. The flavours are given in the recipe alone, since make hands a target's own
 # variables on to the stages that it rebuilds first.
@@ -225,7 +227,7 @@ spare-signoff:
 	$(MAKE) spare-tile-signoff
 	$(MAKE) spare-top-final
 	$(MAKE) spare-top-signoff
-	$(MAKE) spare-checks
+	$(MAKE) spare-checks spare-maps
 	$(MAKE) spare-top-views top-views
 	$(MAKE) spare-footprint
 
@@ -237,13 +239,15 @@ spare-release:
 SP_HANDOFF := build/handoff-1.4-base
 SP_TILE_HANDOFF := $(SP_TILE)/final.gds $(SP_TOP)/flat/dm_tile.v $(SP_VIEWS)/dm_tile.lef sdc/dm_tile.sdc
 SP_TOP_HANDOFF := $(SP_TOP)/final.gds $(SP_TOP)/flat/gokarna_dm.v $(SP_TOP)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
-spare-handoff: spare-top-views $(call handoff_signoff,$(SP_TILE_SIGNOFF_OUT)) $(call handoff_signoff,$(SP_TOP_SIGNOFF_OUT))
+spare-handoff: spare-top-views spare-maps $(call handoff_signoff,$(SP_TILE_SIGNOFF_OUT)) $(call handoff_signoff,$(SP_TOP_SIGNOFF_OUT))
 	$(MAKE) $(SP_TOP)/flat/gokarna_dm.v $(SP_TOP)/flat/dm_tile.v $(SP_CHECKS)
 	rm -rf $(SP_HANDOFF)
 	$(call handoff_copy,$(SP_TILE_SIGNOFF_OUT),$(SP_HANDOFF)/dm_tile,$(SP_TILE_HANDOFF))
 	cp $(SP_VIEWS)/dm_tile_*.lib $(SP_HANDOFF)/dm_tile/lib/
+	cp $(SP_TILE)/spares.tsv $(SP_HANDOFF)/dm_tile/spares.tsv
 	$(call handoff_copy,$(SP_TOP_SIGNOFF_OUT),$(SP_HANDOFF)/gokarna_dm,$(SP_TOP_HANDOFF))
 	cp $(SP_TOP)/views/gokarna_dm_*.lib $(SP_HANDOFF)/gokarna_dm/lib/
+	cp $(SP_TOP)/spares.tsv $(SP_HANDOFF)/gokarna_dm/spares.tsv
 	cd $(SP_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(SP_HANDOFF)/SHA256SUMS) files of release 1.4's base in $(SP_HANDOFF)"
 
@@ -294,13 +298,15 @@ spare-eco-signoff: $(SE)/final.def $(SE)/final.gds $(SE)/synth/gokarna_dm.v $(SP
 spare-eco-masks: $(SP_TOP)/final.gds $(SE)/final.gds checks/gds_layers.py
 	python3 checks/gds_layers.py $(SP_TOP)/final.gds $(SE)/final.gds --metal-only --out $(SE)/masks.txt
 
-# maps of the spares of both base levels and of the ECO's top, for the next change
+# maps of the spares of both base levels, and of the ECO's top, for the next change
 SP_MAP_LEFS = $(foreach flavour,R L SL,$(SPARES_KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-spare-eco-maps: $(SP_TILE)/final.def $(SP_TOP)/final.def $(SE)/final.def checks/spares.py
+.PHONY: spare-maps
+spare-maps: $(SP_TILE)/final.def $(SP_TOP)/final.def checks/spares.py
 	python3 checks/spares.py $(SP_TILE)/final.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 20 \
 	  --map $(SP_TILE)/spares.tsv
 	python3 checks/spares.py $(SP_TOP)/final.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 \
 	  --map $(SP_TOP)/spares.tsv
+spare-eco-maps: $(SE)/final.def checks/spares.py
 	python3 checks/spares.py $(SE)/final.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 --after-eco \
 	  --map $(SE)/spares.tsv
 
@@ -314,3 +320,50 @@ $(SE)/views/gokarna_dm_%.lib: flow/top/views.tcl $(SE)/final.odb $(SE)/final.spe
 	sed -i '1{/generated-by:/d}' $@ $(if $(filter SS,$*),$(@D)/gokarna_dm.lef)
 spare-eco-views: $(SE)/views/gokarna_dm.lef $(SE)/views/gokarna_dm_SS.lib $(SE)/views/gokarna_dm_TT.lib \
   $(SE)/views/gokarna_dm_FF.lib
+
+# the project's checks on the ECO's top, with the patched sources and bench
+SE_CHECKS = CHECK_TOP=$(SE) CHECK_SDC=sdc/gokarna_dm.sdc TILE_FINAL=$(SP_TILE)/final \
+  TILE_VIEWS=$(SP_VIEWS) FLAT=$(SE)/flat POWER=$(SE)/power POWER_PERIOD=1 \
+  CROSSINGS=$(SE)/crossings PORTS=$(SE)/ports RESET_X=$(SE)/reset_x \
+  RESET_X_RTL="$(patsubst rtl/%,$(ID_SRC)/rtl/%,$(DESIGN_RTL))" \
+  BENCH="$(ID_SRC)/tb/gokarna_dm_ref_pkg.sv $(ID_SRC)/tb/gokarna_dm_tb.sv" KIT_VTS="$(SP_VTS)"
+.PHONY: spare-eco-chains spare-eco-vt spare-eco-checks spare-eco-footprint spare-eco-release spare-eco-all
+spare-eco-chains: $(SE)/final.def $(SP_TILE)/final.def
+	python3 checks/chains.py $(SE)/final.def --liberty $(SP_SS_LIBS) \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 16 --block dm_tile=$(SP_TILE)/final.def
+spare-eco-vt: $(SE)/final.def $(SP_TILE)/final.def
+	python3 checks/vt_mix.py $(SE)/final.def
+	python3 checks/vt_mix.py $(SE)/final.def --block dm_tile=$(SP_TILE)/final.def
+spare-eco-checks: $(ID_SRC)/applied
+	$(MAKE) spare-eco-chains spare-eco-vt
+	$(MAKE) check-floorplan clock-crossings port-timing flat-timing reset-x $(SE_CHECKS)
+	$(MAKE) power-ratios shift-power $(SE_CHECKS)
+	$(MAKE) spare-eco-masks spare-eco-maps
+spare-eco-footprint: $(SE)/views/gokarna_dm.lef $(TOP)/views/gokarna_dm.lef
+	python3 checks/lef_footprint.py $(TOP)/views/gokarna_dm.lef $(SE)/views/gokarna_dm.lef --macro gokarna_dm
+
+# the ECO from the base's routed top to its sign-off, checks, views and footprint; SE_SIGNOFF_FLAGS=--record
+# renews its row of runs/signoff.csv
+spare-eco-all:
+	$(MAKE) spare-eco
+	$(MAKE) spare-eco-signoff
+	$(MAKE) spare-eco-checks
+	$(MAKE) spare-eco-views
+	$(MAKE) spare-eco-footprint
+spare-eco-release:
+	$(MAKE) spare-eco-signoff SE_SIGNOFF_FLAGS=--release SE_SIGNOFF_OUT=$(SE)/signoff-release
+
+# hand-off of release 1.4: the base's tile and the ECO's top, with the spare maps of both levels
+SE_HANDOFF := build/handoff-1.4
+SE_TOP_HANDOFF := $(SE)/final.gds $(SE)/netlist/gokarna_dm.v $(SE)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
+spare-eco-handoff: spare-eco-views spare-eco-maps spare-eco-masks $(SE)/netlist/gokarna_dm.v \
+  $(call handoff_signoff,$(SE_SIGNOFF_OUT))
+	rm -rf $(SE_HANDOFF)
+	mkdir -p $(SE_HANDOFF)
+	cp -r $(SP_HANDOFF)/dm_tile $(SE_HANDOFF)/
+	$(call handoff_copy,$(SE_SIGNOFF_OUT),$(SE_HANDOFF)/gokarna_dm,$(SE_TOP_HANDOFF))
+	cp $(SE)/views/gokarna_dm_*.lib $(SE_HANDOFF)/gokarna_dm/lib/
+	cp $(SE)/spares.tsv $(SE_HANDOFF)/gokarna_dm/spares.tsv
+	cp $(SE)/masks.txt $(SE_HANDOFF)/gokarna_dm/masks-from-base.txt
+	cd $(SE_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(SE_HANDOFF)/SHA256SUMS) files of release 1.4 in $(SE_HANDOFF)"

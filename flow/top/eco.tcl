@@ -25,7 +25,18 @@ foreach inst [$block getInsts] {
 # repairs on the extracted wires; the hold margin covers the gap between this extraction and sign-off's
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+
+# PORT_HOLD_MARGIN (ps) more on the index inputs' hold while it is repaired. Their budget counts from the top's
+# own registers here, while the flat check counts it from the mean of every register of the block, which the
+# tiles' clock trees set, and reads these paths about 20 ps worse.
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set_mode func
+  set_input_delay {*}$::at_clk -min [expr {-$::env(PORT_HOLD_MARGIN)}] [get_ports {in_valid in_index[*]}]
+}
 repair_timing -hold -hold_margin 8
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set_input_delay {*}$::at_clk -min 0 [get_ports {in_valid in_index[*]}]
+}
 
 # only new and resized cells move, so that the rest of the routing stands
 set kept {}

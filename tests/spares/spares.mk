@@ -44,4 +44,6 @@ spares-check-scripts: $(SPARES_DEF)
 	  $(SPARES_RUN) $(SPARES_CHECK)/eco_cross.def --after-eco
 	$(EXPECT) fail spares-none $(SPARES_CHECK)/bare.log 'FAIL spares names: no spare cell' \
 	  $(SPARES_RUN) $(SPARES_CHECK)/bare.def
+	$(EXPECT) pass spares-flow $(SPARES_CHECK)/flow.log 'PASS spares: all 4 checks passed' \
+	  $(SPARES_RUN) $(SPARES_DEF) --max-distance 20
 	@echo "PASS spares-check-scripts: every case passed or failed as expected"
