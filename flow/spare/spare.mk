@@ -117,10 +117,11 @@ $(SP_TOP)/cts.odb: flow/top/cts.tcl $(SP_TOP)/stitch.odb $(SP_TOP_SESSION) $(SP_
 	$(call logged,$(sp_top_env) CTS_MACRO_GATE_LEVEL=$(SP_MACRO_GATE_LEVEL) $(LAYOUT) $<,$(SP_TOP)/cts.log)
 $(SP_TOP)/route.odb: flow/top/route.tcl $(SP_TOP)/cts.odb $(SP_TOP_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
 	$(call logged,$(sp_top_env) $(LAYOUT) $<,$(SP_TOP)/route.log)
-# the index inputs' hold with the margin that the flat check needs (runs/spare-1.rst)
+# the index inputs' hold with the margin that the flat check needs, and slew repaired after the hold buffers
+# (runs/spare-1.rst)
 SP_PORT_HOLD_MARGIN := 20
 $(SP_TOP)/eco.odb: flow/top/eco.tcl $(SP_TOP)/route.odb $(SP_TOP_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
-	$(call logged,$(sp_top_env) PORT_HOLD_MARGIN=$(SP_PORT_HOLD_MARGIN) $(LAYOUT) $<,$(SP_TOP)/eco.log)
+	$(call logged,$(sp_top_env) PORT_HOLD_MARGIN=$(SP_PORT_HOLD_MARGIN) REPAIR_SLEW_AFTER_HOLD=1 $(LAYOUT) $<,$(SP_TOP)/eco.log)
 # The tile's abstract covers its whole outline on the RVT implant layers too, so the top's filler needs that
 # flavour's cells beside it. The flavours are given in the recipe alone, since make hands a target's own
 # variables on to the stages that it rebuilds first.

@@ -38,6 +38,13 @@ if {[info exists ::env(PORT_HOLD_MARGIN)]} {
   set_input_delay {*}$::at_clk -min 0 [get_ports {in_valid in_index[*]}]
 }
 
+# The hold repair sizes its buffers for delay alone, and one on a memory's write-mask net can break the slew
+# limit. REPAIR_SLEW_AFTER_HOLD repairs slew and load once more, then hold at the same margin.
+if {[info exists ::env(REPAIR_SLEW_AFTER_HOLD)]} {
+  repair_design
+  repair_timing -hold -hold_margin 8
+}
+
 # only new and resized cells move, so that the rest of the routing stands
 set kept {}
 foreach inst [$block getInsts] {
