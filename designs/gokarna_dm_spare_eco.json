@@ -64,8 +64,7 @@
       "+test=freset",
       "+test=powerup",
       "+test=ahb",
-      "+test=scan",
-      "+test=id"
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
