@@ -38,6 +38,19 @@ dm_tile_lp,setup_slack_ns,0.045424
 dm_tile_lp,synth_cells,20597
 dm_tile_lp,timed_endpoints,16748
 dm_tile_lp,wire_length_um,74373.2
+dm_tile_spare,bench_latency_cycles,46
+dm_tile_spare,cell_area_um2,3497.25
+dm_tile_spare,core_area_um2,6031.92
+dm_tile_spare,die_area_um2,6392.11
+dm_tile_spare,excepted_endpoints,0
+dm_tile_spare,exceptions,2
+dm_tile_spare,hold_slack_ns,0.007744
+dm_tile_spare,period_ns,1
+dm_tile_spare,power_mw,11.6922
+dm_tile_spare,setup_slack_ns,0.044296
+dm_tile_spare,synth_cells,20597
+dm_tile_spare,timed_endpoints,16748
+dm_tile_spare,wire_length_um,74341
 gokarna_dm,bench_latency_cycles,49
 gokarna_dm,bench_load_from_ns,209
 gokarna_dm,bench_load_to_ns,3211
@@ -110,3 +123,39 @@ gokarna_dm_lp,setup_slack_ns,0.094913
 gokarna_dm_lp,synth_cells,1856
 gokarna_dm_lp,timed_endpoints,4466
 gokarna_dm_lp,wire_length_um,100100
+gokarna_dm_spare,bench_latency_cycles,49
+gokarna_dm_spare,bench_load_from_ns,221
+gokarna_dm_spare,bench_load_to_ns,3223
+gokarna_dm_spare,bench_throughput_pct,100
+gokarna_dm_spare,cell_area_um2,583.958
+gokarna_dm_spare,core_area_um2,62212
+gokarna_dm_spare,die_area_um2,62748.4
+gokarna_dm_spare,excepted_endpoints,562
+gokarna_dm_spare,exceptions,23
+gokarna_dm_spare,hold_slack_ns,0.012214
+gokarna_dm_spare,latency_spread_cycles,0
+gokarna_dm_spare,max_delays_ns,11
+gokarna_dm_spare,period_ns,1
+gokarna_dm_spare,power_mw,99.1632
+gokarna_dm_spare,setup_slack_ns,0.071985
+gokarna_dm_spare,synth_cells,1856
+gokarna_dm_spare,timed_endpoints,4466
+gokarna_dm_spare,wire_length_um,100752
+gokarna_dm_spare-eco,bench_latency_cycles,49
+gokarna_dm_spare-eco,bench_load_from_ns,221
+gokarna_dm_spare-eco,bench_load_to_ns,3223
+gokarna_dm_spare-eco,bench_throughput_pct,100
+gokarna_dm_spare-eco,cell_area_um2,583.958
+gokarna_dm_spare-eco,core_area_um2,62212
+gokarna_dm_spare-eco,die_area_um2,62748.4
+gokarna_dm_spare-eco,excepted_endpoints,562
+gokarna_dm_spare-eco,exceptions,23
+gokarna_dm_spare-eco,hold_slack_ns,0.012214
+gokarna_dm_spare-eco,latency_spread_cycles,0
+gokarna_dm_spare-eco,max_delays_ns,11
+gokarna_dm_spare-eco,period_ns,1
+gokarna_dm_spare-eco,power_mw,99.1633
+gokarna_dm_spare-eco,setup_slack_ns,0.071985
+gokarna_dm_spare-eco,synth_cells,1863
+gokarna_dm_spare-eco,timed_endpoints,4466
+gokarna_dm_spare-eco,wire_length_um,100891
