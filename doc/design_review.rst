@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, and
 each finding came with a concrete failing case. Findings R1 to R11 are from
 that review. A second review of the revised reset and crossing design gave S1
-to S4. The last column names the testbench run, script or sign-off item that
+to S4, and the plan of release 1.4 (spare cells and the ``ID`` register) gave
+T1 to T5. The last column names the testbench run, script or sign-off item that
 exercises each case. It records where a case is covered, not a result.
 
 .. list-table::
@@ -145,3 +146,58 @@ exercises each case. It records where a case is covered, not a result.
        served with wait states. Indexes are accepted from the 3rd ``clk``
        edge after ``rst_n`` rises, as the interface document specifies.
      - creset and freset (an access in the first cycle after each reset)
+   * - T1
+     - A metal-only change routed by the stock incremental router also moves
+       the wires of neighbouring nets and clock trunks, so nets that the
+       change does not connect are redrawn, and a change that spends more
+       slack than the base left cannot be repaired without new cells.
+     - high
+     - The ECO stage holds every routed net that the change does not join as
+       fixed special wiring while the change's own nets are routed, gives it
+       back afterwards and fails if any other net's wiring differs. The base
+       keeps the slack of the AHB-Lite ports and the ``hclk`` paths as the
+       change's reserve.
+     - ``make spare-eco`` (reports/eco/rerouted.txt), sign-off's frozen check
+       and goals of ``gokarna_dm_spare-eco`` (nets_rerouted, cells added,
+       removed, moved, resized), its slack and port timing,
+       ``make spare-eco-masks``
+   * - T2
+     - A release field written as constants in the RTL leaves no gate to
+       rewire, so the next release number needs new cells.
+     - medium
+     - Each bit of the release field is an AO21 spare whose second input sits
+       on its island's tie-high or tie-low net, both cells beside it, and
+       moving that one pin changes the bit. The six bits of DESIGN that read 1
+       use the same gate.
+     - the id run (0x444D0014), ``make spare-eco-maps`` (each used spare with
+       its tie), equivalence of the ECO with the patched RTL
+   * - T3
+     - Spare flops in the tile need a clock gate and a leaf of the tree that
+       switch in every cycle even when held off, and the release 1.3 tile had
+       0.155 mW in hand against its goal.
+     - medium
+     - The tile's kit has no flop and no clock load: RVT gates and ties only.
+     - sign-off power of ``dm_tile_spare`` and its spares' share of
+       power/instances.tsv
+   * - T4
+     - The link sweep applied no compute reset after start-up, so a compute
+       reset in the middle of a handshake was not swept.
+     - medium
+     - ``make link-reset-sweep`` drives release 1.3's link with the release's
+       own feeder and asserts the compute reset after every ``hclk`` edge from
+       before the request until 4 edges after the synchronized ack falls, for
+       3, 4, 10 and 40 ``clk`` edges, at 16 phases and six clock pairs, and
+       checks every outcome that the interface document allows. Three faulty
+       links (req held through the reset, PENDING kept, an ABORTED clear
+       winning over the abort) fail it.
+     - ``make link-reset-sweep``, ``make link-reset-sweep-faults`` (CI)
+   * - T5
+     - The locked bench expects ERROR at 0x014 in the decode step of its
+       ``ahb`` run, which the ``ID`` register answers with OKAY.
+     - low
+     - ``id/bench.patch`` removes 0x014 from that run's unmapped list and adds
+       ``ID`` to the bench's decode model, and changes no other expectation.
+       The base keeps the locked bench.
+     - the id run, also run at the end of the ahb run since sign-off takes at
+       most twelve runs; it fails on release 1.3 with ERROR at 0x014
+       (``make id-bench-before``) and passes with ``id/rtl.patch``

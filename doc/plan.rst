@@ -983,3 +983,88 @@ the tree was also taken to the routed, filled layout and judged by sign-off's
 own power run. The top's flow keeps release 1.1's flavours. With RVT named
 first, its global route overflowed by one track in the spine under tile 2, and
 its cells give 2.1 mW. The attempts and their figures are in ``runs/lp-1.rst``.
+
+Spare cells
+-----------
+
+Release 1.4 lays release 1.3 out again with spare cells at both levels, so that a
+late change, or a fix found after tape-out, can be made in the metal layers
+alone, and then adds the ``ID`` register to the top by such a change. The base
+has the function, settings, outlines, pins, latency and power goals of release
+1.3 (configurations ``dm_tile_spare`` and ``gokarna_dm_spare``, built in
+``build/tile_spare`` and ``build/top_spare``, with the tile's views in
+``views/spare``). The ECO's top is release 1.4 (``gokarna_dm_spare-eco``).
+
+Likely late changes. At the top they are the register block (a new read-only
+field or register, a decode or a response that must change, a bit of the read
+mux), the crossing link's request and completion terms, the commit and swap
+control (PENDING and abort conditions), and the selection and feeders (an
+enable mask, a tie-break). In the tile they are the stage controls (valid and
+enable terms), the clock-gate enables and the isolation of a stage's operands.
+Each is a few gates of two to four inputs, a cut of an existing net with a gate
+inserted behind its driver, or an OR of a new term into an output bit.
+
+The kit. ASAP7's 7.5-track library has no mux, so AOI22 and OAI22 with an
+inverter serve as one, and AO21 takes a new term into an existing bit in one
+gate, which is also the gate of each ``ID`` bit. AND2 and OR2 insert a
+qualifier behind a driver without changing its polarity. XOR2 inverts a bit
+under a condition. BUFx2 repowers a long ECO net, and HB1xp67, at the top only,
+adds hold delay. The HB and xp cells are barred from synthesis because their pins
+crowd M1; a spare one is wired only when used. Every island has a tie-high and a
+tie-low cell of its own (TIEHIx1, TIELOx1).
+
+==========  ==================================================================  =====  ======
+kit         cells per island                                                    cells  um2
+==========  ==================================================================  =====  ======
+tile (R)    INVx1 2, NAND2x1 2, NOR2x1 2, AND2x2, OR2x2, AO21x1, AOI21x1,       17     1.560
+            OAI21x1, AOI22x1, OAI22x1, XOR2x1, BUFx2, TIEHIx1, TIELOx1
+spine (L)   as the tile's, and HB1xp67                                          18     1.618
+register    INVx1 2, NAND2x1 2, NOR2x1 2, AND2x2 2, OR2x2 2, AO21x1 4,          23     2.056
+(L)         AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1, BUFx2, HB1xp67,
+            TIEHIx1, TIELOx1
+==========  ==================================================================  =====  ======
+
+The tile's kit is RVT, the flavour of most of its cells, for its leakage. The
+top's is LVT, its own flavour, since a change there lies on the ``hclk`` paths
+and the AHB-Lite ports. Neither kit has a flop. A spare flop in the tile needs a
+gate and a leaf of the tree that switch in every cycle even when held off, and
+the release 1.3 tile has 0.155 mW in hand against its 11.86 mW goal. The ``ID``
+register needs no state. A change that needs new state or a new synchronizer is
+therefore a change of the base layers: new flops placed, scanned in their
+chains and clocked by the tree, as releases 1.1 to 1.3 were made.
+
+Counts and places. Islands are placed after global placement, ahead of
+legalization and every repair (``flow/spare/islands.py``, ``spares.tcl``). The
+sites are the k-means centres of the logic cells, each taken to the cell within
+6 um of it that has the fewest cells within 3 um, so that an island stays out of
+the hot spots of pins and routes. The tile has 12 islands, so that every cell
+lies within 20 um of one. The top has 16 over its own logic in the spine and
+the bay, every cell within 40 um, the farthest being the output port buffers at
+the east end of the spine, and 6 of the register kit among the register
+block's flops and the cells that drive ``hrdata``, ``hresp`` and
+``hreadyout``, every such cell within 4 um. Instances are named
+``spare_<island>_<kind>_<n>``, ``spare_<island>_tiehi`` and
+``spare_<island>_tielo``, on nets ``spare_<island>_hi`` and
+``spare_<island>_lo``. Every input is on the island's tie-low net and every
+output is open. Cells and tie nets are don't-touch, so repair, resizing, power
+recovery and fill leave them. ``checks/spares.py`` finds them by name, checks
+the ties and the reach, and writes the map that a later change starts from.
+
+Budget, checked on the placed layout. Tile: at most 250 cells and 25 um2 (0.4%
+of its core), utilization within the floorplan check's 55 to 61%, power goal
+held. Top: at most 450 cells and 50 um2. The kits as built are 204 cells and
+18.7 um2 in the tile and 426 cells and 38.2 um2 at the top.
+
+Clock gates of the memories. In release 1.3 each memory's clock gate takes its
+clock from a register leaf, so the memory pin comes a gate's delay after the
+registers beside it, and the top had 1,302 hold buffers against 577 in release
+1.1. In the base each gate is taken one buffer nearer the root
+(``CTS_MACRO_GATE_LEVEL = 1``), about a gate's delay earlier.
+
+Reserves for a metal-only change. Such a change can add no buffer, resize or
+flavour swap, so the slack that it spends must be left in the base. An LVT gate
+of the kit costs 15 to 25 ps at SS with its wire from an island in the register
+block. The ``ID`` change puts two gates on the read enable and one on each
+read-data bit, ahead of the AHB-Lite output ports, and its address decode runs
+beside the existing one. The reserves and what the change spent are in the
+results below.
