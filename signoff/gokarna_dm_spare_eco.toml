@@ -16,8 +16,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["M8", "V8", "M9"]
 reason = "a metal-only change: the ID register's gates are spares that the base already holds, so no cell is added, removed, moved or resized, and only the wires and vias of the nets that the change joins are redrawn"
 
-# no cell added, removed or moved, and no net rerouted but the 53 that the patch joins: the 8 address and
-# enable sources it reads, 17 nets that it takes over or splits, the 22 gate outputs and 6 islands' tie nets
+# no cell added, removed, moved or resized, and no net rerouted but the 53 that the patch joins: the 5 base
+# nets that its decode reads, the 16 nets that its gates take over and their drivers' 16 new nets, 6 new gate
+# outputs, and the tie nets of the 5 islands whose spares it uses
 [[goal]]
 figure = "cells_added"
 max = 0
