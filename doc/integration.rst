@@ -137,6 +137,87 @@ The build sits beside the other releases (``make lp-signoff``, in
 ``views/lp``, and ``make handoff`` writes its views under
 ``build/handoff-1.3/`` with the same files as the other releases.
 
+Release 1.4, ID register and spare cells
+----------------------------------------
+
+Release 1.4 is release 1.3 with a read-only ``ID`` register at 0x014, added by
+a metal-only ECO on a base that carries spare cells at both levels. A chip
+takes the base's tile views and GDS (``views/spare``, the tile is still
+``dm_tile``) with the ECO's top. Pins, pin order, outlines, clocks, register
+map and latency are those of release 1.3, and ``make spare-footprint`` and
+``make spare-eco-footprint`` hold the abstracts to release 1.0's. Figures
+below come from the clean ``make signoff`` of ``runs/signoff-clean-6.rst``.
+
+.. list-table:: What software reads at 0x014
+   :header-rows: 1
+   :widths: 40 60
+
+   * - release
+     - word read at 0x014
+   * - 1.0, 1.1, 1.2, 1.3, base of 1.4
+     - ERROR (two-cycle response); writes get ERROR too
+   * - 1.4
+     - 0x444D0014: DESIGN 0x444D, MAJOR 1, MINOR 4
+
+The interface document gives the register and the sequence by which a driver
+tells the releases apart.
+
+Masks. The ECO changed M1 to M5 and V1 to V4 only (``make spare-eco-masks``,
+``checks/gds_layers.py``, which fails on any instance moved or front-end
+layer changed). Every cell, fill included, and M6 to M9 with their vias are
+those of the base, so a chip built on the base's masks takes release 1.4 by
+remaking those nine.
+
+Spare kit. The tile has 12 islands of 15 gates (RVT) and the top 16 islands of
+16 gates and 6 of 21 in the register block (LVT), each island with a tie-high
+and a tie-low cell of its own, every input tied low and every output open
+(doc/plan.rst, Spare cells). The hand-off holds a map of each level's spares,
+``spares.tsv``: name, island, kind, cell, place, what each input is tied to and
+the output net, written by ``checks/spares.py``. Release 1.4's map shows the 22
+spares that the ``ID`` register uses.
+
+Each bit of the release field (``ID`` bits 7:0) is an AO21 spare whose input
+A2 sits on its island's tie-high net for a 1 and on its tie-low net for a 0, so
+a later release number is a change of one pin's wire per bit. The bits of
+DESIGN that read 1 are made the same way.
+
+Making a metal-only change. Write the change as a patch list in the form of
+``id/eco.patch.tsv``: a line per gate with its kind, its output (a new net, or
+``over:INSTANCE/PIN`` to take over the net that a pin drives), and its inputs
+(a pin of the base, another gate, ``hi`` or ``lo``). ``flow/spare/metal_eco.tcl``
+maps each gate onto the nearest free spare of its kind, holds every other
+routed net as fixed special wiring while the change's nets are routed, gives
+it back and fails if any other net was redrawn. ``reports/eco/rerouted.txt``
+lists the nets that were. Sign-off's frozen check with ``base_layers`` then
+proves that no cell moved, and equivalence proves the result against the
+patched RTL's own synthesis. A change that needs new state, a synchronizer, a
+buffer or a resized cell cannot be made this way.
+
+.. list-table:: What release 1.4 changes against release 1.3
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - power at full load, TT
+     - 99.25 mW (tiles 8 x 11.71)
+     - 99.16 mW (tiles 8 x 11.69); spares 0.02 uW a tile and 0.37 uW at the
+       top, all leakage
+   * - ``clk`` setup at SS, hold at FF, top
+     - +94.9 and +13.1 ps
+     - +72.0 and +12.2 ps
+   * - ``hclk`` setup at SS, FF
+     - +162.9 and +513.4 ps
+     - +100.4 and +503.9 ps; the ``ID`` read path spent 65 ps of the base's
+       +165.7 ps
+   * - static IR drop
+     - top 0.95%, tile 0.14%
+     - top 0.95%, tile 0.15%
+   * - pins, latency, clocks
+     - release 1.0's pins, 49 cycles
+     - the same
+
 Clocks
 ------
 

@@ -258,6 +258,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 3446.7, 475.1, 476.0, 3581.8, 476.0, 3472.4, 549.0 (own cells)
+   * - ``spare-1``
+     - release 1.4, first attempt: base tile and top with spare islands and the metal-only ECO to sign-off, SIGNOFF PASS all three (11.692, 99.163 and 99.163 mW), project checks; the top's island sites, flat hold and slew corrected on the way
+     - +44.3, +72.0, +72.0
+     - 0
+     - +7.7, +12.2, +12.2
+     - 1 track tile, 0 top
+     - 0
+     - 3497.2, 584.0, 584.0 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

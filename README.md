@@ -11,7 +11,9 @@ writes over AHB-Lite and swaps at a block boundary. The block is built on ASAP7.
 Release 1.1 adds a sticky compute-reset flag to the status register, made as a
 functional ECO on the routed top of release 1.0. Release 1.2 is a 1200 MHz speed grade of release 1.1 in
 the same outline, with the same pins and the same latency. Release 1.3 is release 1.1 at 1.0 GHz with its
-full-load power cut from 118.9 to 99.2 mW, with the same pins, latency and function.
+full-load power cut from 118.9 to 99.2 mW, with the same pins, latency and function. Release 1.4 lays release
+1.3 out again with spare cells at both levels and adds a read-only `ID` register (0x444D0014) to that top by a
+metal-only ECO, which remade M1 to M5 and V1 to V4 only.
 
 ![gokarna_dm, routed](doc/images/gokarna_dm.png)
 
@@ -180,6 +182,41 @@ was not needed and was not tried.
 | sequential, combinational, clock | 55.50, 31.61, 27.49 | 52.88, 30.93, 18.37 |
 | leakage of the standard cells at TT, at SS (`make lp-leakage`) | 0.354, 2.910 | 0.229, 1.703 |
 
+## Release 1.4, ID register on spare cells
+
+Release 1.4 is release 1.3 with a read-only `ID` register at 0x014 (DESIGN 0x444D, MAJOR 1, MINOR 4; releases
+1.0 to 1.3 answer ERROR there), made as a metal-only ECO. Its base is release 1.3 laid out again with spare
+cells at both levels (`make spare-signoff`, in `build/tile_spare` and `build/top_spare`, tile views in
+`views/spare`), signed off as `dm_tile_spare` and `gokarna_dm_spare` with every limit and goal of release 1.3
+([signoff/dm_tile_spare.toml](signoff/dm_tile_spare.toml), [signoff/gokarna_dm_spare.toml](signoff/gokarna_dm_spare.toml)).
+The ECO on the base's routed top is `gokarna_dm_spare-eco` ([signoff/gokarna_dm_spare_eco.toml](signoff/gokarna_dm_spare_eco.toml),
+`make spare-eco-all`). Releases 1.0 to 1.3 keep their configurations, builds and figures.
+
+![gokarna_dm, release 1.4, routed](doc/images/gokarna_dm_spare_eco.png)
+
+- Spare kit (doc/plan.rst, Spare cells): 12 islands in the tile (15 RVT gates and two tie cells each, 204
+  cells, 18.7 um2), 16 over the top's logic and 6 in its register block (LVT, 426 cells, 38.2 um2), placed
+  after global placement where the logic lies but off its hot spots, inputs tied low through each island's
+  own tie cell, outputs open, don't-touch through every repair and fill. No spare flop: a change that needs
+  state or a synchronizer needs the base layers. `checks/spares.py` writes the map of each level's spares and
+  checks their ties and reach.
+- Specification first ([doc/interface.rst](doc/interface.rst), `ID`), then the bench (`id/bench.patch`,
+  after `eco/bench.patch`: an `id` run, also run at the end of the `ahb` run, whose list of unmapped
+  addresses loses 0x014, the one changed expectation), then the RTL (`id/rtl.patch`, after `eco/rtl.patch`
+  and `lp/rtl.patch`). The base keeps the locked bench.
+- The ECO (`flow/spare/metal_eco.tcl` with `id/eco.patch.tsv`): 22 gates mapped onto the nearest free spares
+  of their kinds, each bit that can read 1 on an AO21 whose A2 sits on its island's tie-high or tie-low net,
+  every other routed net held as fixed special wiring while the 53 nets of the change are routed. Sign-off's
+  frozen check passes with `base_layers` kept, with no cell added, removed, resized or moved and M8, V8 and
+  M9 unchanged, and equivalence passes against the patched RTL's own synthesis.
+- The link sweep now also runs with a compute reset over every `hclk` edge of a handshake (`make
+  link-reset-sweep`, 6,592 to 7,564 points a pair at the six clock pairs, all pass on release 1.3's link), and
+  fails three links with faults planted by hand (`make link-reset-sweep-faults`). It found no fault in the
+  design, so the base has no RTL patch of its own.
+
+The attempts and their figures are in [runs/spare-1.rst](runs/spare-1.rst). Each figure below is from the
+clean run [runs/signoff-clean-6.rst](runs/signoff-clean-6.rst).
+
 ## Status
 
 `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm` (release 1.0, unchanged), `SIGNOFF PASS gokarna_dm-eco`
@@ -285,13 +322,16 @@ equal byte for byte to those of the fourth, and the figures in this README now c
 ## Hand-off views
 
 `make handoff` writes release 1.1 under `build/handoff/`, release 1.0 under `build/handoff-1.0/`, release
-1.2 under `build/handoff-1.2/` and release 1.3 under `build/handoff-1.3/`: for each level the GDS, the LEF abstract, Liberty views at SS, TT and FF (each
+1.2 under `build/handoff-1.2/`, release 1.3 under `build/handoff-1.3/`, the base of release 1.4 under
+`build/handoff-1.4-base/` and release 1.4 under `build/handoff-1.4/`: for each level the GDS, the LEF abstract, Liberty views at SS, TT and FF (each
 written in a session of its own with no port drivers), the routed netlist with its scan flops and lockups, and
 the SPEF and the effective SDC of each mode and corner that sign-off read, with a `SHA256SUMS` manifest.
 `build/handoff/changed-from-1.0.txt` lists the files that release 1.1 changed: the top's GDS, netlist, three
 Liberty views and three extractions. The table of files is in [doc/integration.rst](doc/integration.rst),
-which also says what differs between the grades and what release 1.3 changes. The tile's abstract and Liberty
-views are also committed in `views/` (1.0 GHz), `views/1200` (the grade) and `views/lp` (release 1.3), from
+which also says what differs between the grades and what releases 1.3 and 1.4 change. The hand-offs of
+release 1.4 and its base add each level's spare map (`spares.tsv`), and release 1.4's the list of the masks
+that its ECO changed (`masks-from-base.txt`). The tile's abstract and Liberty
+views are also committed in `views/` (1.0 GHz), `views/1200` (the grade) and `views/lp` (release 1.3) and `views/spare` (release 1.4), from
 which the tops' flows read them.
 
 ## Building
@@ -304,9 +344,9 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the benches at other clock ratios and their faulty copies, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts; for the 1200 MHz grade its constraints check and check scripts, the function checks of both levels and both levels placed with their early sign-off; the fabric link's sweep and its faulty links; for release 1.3 its patched sources, check scripts, the function checks of both levels and both levels placed with their early sign-off |
-| `make signoff` | every level of release 1.0 from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts; then, side by side, the ECO of release 1.1 with its whole sign-off and scripts followed by both levels of the 1200 MHz grade, and both levels of release 1.3 with their whole sign-offs, scripts and footprint checks; then the leakage at SS of releases 1.1 and 1.3 (runs/signoff-clean-5.rst) |
-| `make release` | the release bars of all seven configurations on the build that `make signoff` left, in two streams |
+| `make ci` | the test command: model test, benches, coverage and mutants of both levels, the ECO's patches and its function checks, the benches at other clock ratios and their faulty copies, the tile through global placement with its equivalence and early sign-off, the top through global placement with its early sign-off, the floorplan and scan check, the four-state reset check and the project's check scripts; for the 1200 MHz grade its constraints check and check scripts, the function checks of both levels and both levels placed with their early sign-off; the fabric link's sweep and its faulty links; for release 1.3 its patched sources, check scripts, the function checks of both levels and both levels placed with their early sign-off; for release 1.4 the ID patches and the bench's failure on release 1.3, the function checks of the base's two levels and of the ECO's top, both base levels placed with their spare islands and early sign-off, the spare check's cases, and the link sweep with a compute reset and its faulty links |
+| `make signoff` | every level of release 1.0 from a clean checkout to GDS, the tile's views, both whole sign-offs and the project's scripts; then, side by side, the ECO of release 1.1 with its whole sign-off and scripts followed by both levels of the 1200 MHz grade, both levels of release 1.3 with their whole sign-offs, scripts and footprint checks, and release 1.4 (its base's two levels, then the metal-only ECO) with their whole sign-offs, scripts, spare maps, changed masks and footprint checks, in three streams; then the leakage at SS of releases 1.1 and 1.3 (runs/signoff-clean-6.rst) |
+| `make release` | the release bars of all ten configurations on the build that `make signoff` left, in three streams |
 | `make handoff` | the hand-off views of all four releases under `build/handoff-1.0/`, `build/handoff/`, `build/handoff-1.2/` and `build/handoff-1.3/` |
 | `make tile-final`, `make top-final`, `make eco` | one level from RTL to GDS, or the ECO on the routed top |
 | `make tile-signoff`, `make top-signoff`, `make eco-signoff` | the whole sign-off of one level or of the ECO |
@@ -318,6 +358,12 @@ the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make lp-signoff` | release 1.3 alone: both levels from RTL to GDS in `build/tile_lp` and `build/top_lp`, the tile's views into `views/lp`, both whole sign-offs, `make lp-checks` and `make lp-footprint` |
 | `make lp-checks`, `make lp-footprint`, `make lp-leakage` | the project's scripts on release 1.3 (as for the grade, power ratios at 1.0 ns), the footprint and pins of both abstracts against release 1.0's, and leakage at SS of releases 1.1 and 1.3 |
 | `make lp-tile-stage-power` | the power of the placed tile and of the tile after its tree, on the vectors run simulated on each stage's netlist |
+| `make spare-signoff` | the base of release 1.4 alone: both levels from RTL to GDS with their spare islands in `build/tile_spare` and `build/top_spare`, the tile's views into `views/spare`, both whole sign-offs, `make spare-checks`, the spare maps and `make spare-footprint` |
+| `make spare-eco-all`, `make spare-eco` | the metal-only ECO of `id/eco.patch.tsv` on the base's routed top (`build/spare_eco`), with its whole sign-off, the project's scripts (`make spare-eco-checks`), views and footprint; or the ECO's layout alone |
+| `make spare-eco-masks`, `make spare-maps`, `make spare-eco-maps` | the GDS layers that the ECO changed against the base (`checks/gds_layers.py --metal-only`); the maps of each level's spares (`checks/spares.py`) |
+| `make id-src`, `make id-bench`, `make id-bench-before` | release 1.3's sources with the ID patches in `build/spare_eco/src`; the bench's `id` and `ahb` runs on them; the `id` run on release 1.3, which must fail |
+| `make link-reset-sweep`, `make link-reset-sweep-faults` | release 1.3's fabric link with its feeder, a compute reset of 3, 4, 10 and 40 clk edges asserted after every hclk edge of a handshake, 16 clock phases, the six clock pairs of `make clock-ratios`; and the three faulty links that it must catch |
+| `make gds-layers-check`, `make spares-check-scripts` | the layer comparison and the spare check on good and bad cases |
 | `make link-sweep`, `make link-sweep-faults` | the fabric link of release 1.1 alone, a second request at every hclk edge around the close of a handshake, 16 clock phases, the six clock pairs of `make clock-ratios`; and the two faulty links that it must catch |
 | `make clock-ratios` | the top bench of release 1.1 at six `clk`/`hclk` pairs, of release 1.0 at two, and the tile's bench at three compute periods (117 runs, 8 s on 4 processes in runs/clock-ratios-1.rst) |
 | `make clock-ratios-faults` | four faulty copies (a bench with `hclk` tied to the compute period, three faults of the RTL between the clocks), each of which must fail `make clock-ratios` |
