@@ -298,6 +298,8 @@ def main():
     parser.add_argument("--kit", metavar="KIT.tsv",
                         help="rows of island, kind and count; island is a two-digit index, * for every island, or "
                              "all for the sum over the islands (with kind islands for their number)")
+    parser.add_argument("--budget", nargs=2, type=float, metavar=("CELLS", "UM2"),
+                        help="most spare and tie cells, and their most area, that the level may carry")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef or CELL_LEFS)
@@ -528,6 +530,15 @@ def main():
         print(f"spares: worst distance {worst[0]:.2f} um, {worst[1].name} ({worst[1].master}) from island {worst[2]}")
     else:
         print("spares: worst distance not measured (no placed island or no placed logic cell)")
+    if arguments.budget:
+        cells, most = len(spares) + len(tie_cells), arguments.budget
+        problems = []
+        if cells > most[0]:
+            problems.append(f"{cells} spare and tie cells, above the budget of {most[0]:g}")
+        if area > most[1]:
+            problems.append(f"{area:.3f} um2 of spare and tie cells, above the budget of {most[1]:g} um2")
+        report.check("budget", problems, f"{cells} cells and {area:.3f} um2, within {most[0]:g} cells and "
+                                         f"{most[1]:g} um2")
     print(f"FIGURE spare_islands {len(islands)}")
     print(f"FIGURE spare_cells {len(spares)}")
     print(f"FIGURE spare_tie_cells {len(tie_cells)}")

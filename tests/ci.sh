@@ -126,7 +126,7 @@ step spare-top-flow make build/top_spare/place.odb build/top_spare/place.def
 report spare-top-flow
 step spare-top-early signoff run signoff/gokarna_dm_spare.toml --early build/top_spare/place.def -j "$THREADS" --out "$logs/gokarna_dm_spare-early"
 report spare-top-early
-step spare-checks make spares-check-scripts
+step spare-checks make spares-check-scripts spare-budget
 report spare-checks
 
 # floorplan and scan targets of the placed design, and the project's own checks

@@ -228,7 +228,7 @@ spare-signoff:
 	$(MAKE) spare-tile-signoff
 	$(MAKE) spare-top-final
 	$(MAKE) spare-top-signoff
-	$(MAKE) spare-checks spare-maps
+	$(MAKE) spare-checks spare-maps spare-budget
 	$(MAKE) spare-top-views top-views
 	$(MAKE) spare-footprint
 
@@ -307,6 +307,15 @@ spare-maps: $(SP_TILE)/final.def $(SP_TOP)/final.def checks/spares.py
 	  --map $(SP_TILE)/spares.tsv
 	python3 checks/spares.py $(SP_TOP)/final.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 \
 	  --map $(SP_TOP)/spares.tsv
+# the kits' budget of doc/plan.rst, on the placed levels: cells and area of the spare and tie cells
+SP_TILE_BUDGET := 250 25
+SP_TOP_BUDGET := 450 50
+.PHONY: spare-budget
+spare-budget: $(SP_TILE)/place.def $(SP_TOP)/place.def checks/spares.py
+	python3 checks/spares.py $(SP_TILE)/place.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 20 \
+	  --budget $(SP_TILE_BUDGET)
+	python3 checks/spares.py $(SP_TOP)/place.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 \
+	  --budget $(SP_TOP_BUDGET)
 spare-eco-maps: $(SE)/final.def checks/spares.py
 	python3 checks/spares.py $(SE)/final.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 --after-eco \
 	  --map $(SE)/spares.tsv

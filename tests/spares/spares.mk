@@ -46,4 +46,6 @@ spares-check-scripts: $(SPARES_DEF)
 	  $(SPARES_RUN) $(SPARES_CHECK)/bare.def
 	$(EXPECT) pass spares-flow $(SPARES_CHECK)/flow.log 'PASS spares: all 4 checks passed' \
 	  $(SPARES_RUN) $(SPARES_DEF) --max-distance 20
+	$(EXPECT) fail spares-budget $(SPARES_CHECK)/budget.log 'FAIL spares budget: [0-9]+ spare and tie cells, above the budget of 100' \
+	  $(SPARES_RUN) $(SPARES_DEF) --budget 100 10
 	@echo "PASS spares-check-scripts: every case passed or failed as expected"
