@@ -211,6 +211,17 @@ buffer or a resized cell cannot be made this way.
      - +162.9 and +513.4 ps
      - +100.4 and +503.9 ps; the ``ID`` read path spent 65 ps of the base's
        +165.7 ps
+   * - ``out_valid`` clock to output in the Liberty views, SS, TT, FF
+     - 601, 454 and 369 ps
+     - 656, 490 and 396 ps (the base's the same); the result port keeps
+       +194.9 ps of setup slack at SS against its 400 ps budget
+   * - ports at SS, setup slack
+     - index +263.9, results +224.4, AHB-Lite +160.1 and +136.8 ps
+     - index +229.8, results +194.9, AHB-Lite +313.5 and +77.2 ps (the
+       base's outputs +146.7 ps)
+   * - hold buffers at the top
+     - 1,302
+     - 1,323
    * - static IR drop
      - top 0.95%, tile 0.14%
      - top 0.95%, tile 0.15%

@@ -13,7 +13,7 @@ Tile
 Twelve islands of the tile kit (``flow/spare/kits.tsv``), 204 cells and 18.7 um2, were added after global
 placement. Placed, before the tree, the tile was 5.3 ps short at SS, as release 1.3 was. The router left 0
 violations. ``checks/spares.py``: every input tied to its island's tie-low cell, every output open, every logic
-cell within 17.7 um of an island (bound 20 um).
+cell within 19.2 um of an island after placement (bound 20 um).
 
 ``SIGNOFF PASS dm_tile_spare`` with ``--record``, 27 checks passed:
 

@@ -27,13 +27,17 @@ Release 1.2 adds a second speed grade: the function of release 1.1 at a compute 
 in the same outline, with the same pins and the same latency, so that a chip can take either grade
 ([Release 1.2](#release-12-the-1200-mhz-grade)). Release 1.3 is the 1.0 GHz block of release 1.1 with its
 full-load power cut by 16.5% at the top and 11.2% in the tile, interchangeable with release 1.1
-([Release 1.3](#release-13-power-recovered)). The table gives all three.
+([Release 1.3](#release-13-power-recovered)). Release 1.4 is release 1.3 laid out again with spare cells,
+with a read-only `ID` register added to its top by a metal-only ECO
+([Release 1.4](#release-14-id-register-on-spare-cells)). The table gives all four; its last column gives the
+base of release 1.4 and, where they differ, its ECO top.
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit 84b1d1d
-([runs/signoff-clean-5.rst](runs/signoff-clean-5.rst)), in which both levels of release 1.0 were rebuilt
-from RTL to GDS and signed off whole, the ECO of release 1.1 was made on that top and signed off, and both
-levels of the 1200 MHz grade and of the power-recovered block were built from RTL to GDS and signed off
-whole. The 1.0 GHz figures are those of
+Every figure below comes from one `make signoff` run from a clean checkout of commit d7286e3
+([runs/signoff-clean-6.rst](runs/signoff-clean-6.rst)), in which both levels of release 1.0 were rebuilt
+from RTL to GDS and signed off whole, the ECO of release 1.1 was made on that top and signed off, both
+levels of the 1200 MHz grade, of the power-recovered block and of the spare-cell base were built from RTL to
+GDS and signed off whole, and the metal-only ECO of release 1.4 was made on that base and signed off. The
+routed DEF and SPEF of releases 1.0 to 1.3 are byte-equal to those of the fifth clean run. The 1.0 GHz figures are those of
 release 1.0, which equal those of the earlier clean runs ([runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)
 to [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)); release 1.1 differs only where
 [Release 1.1](#release-11) says. Sign-off figures are those of `signoff run` at each level. The top's
@@ -41,30 +45,30 @@ sign-off times the tiles by their Liberty views, and the flat timing script (`ch
 times the top and all eight tiles together. Where the grade's limit is the 1.0 GHz one, the limit column
 gives it once.
 
-| target | limit | 1.0 GHz (releases 1.0, 1.1) | 1200 MHz (release 1.2) | 1.0 GHz, power recovered (release 1.3) |
-|---|---|---|---|---|
-| compute clock, setup at SS | 1.0 GHz or 1200 MHz (833 ps), 30 ps uncertainty, 5% OCV | tile +46.2 ps, top +99.7 ps, flat +34.7 ps | tile +38.4 ps, top +68.3 ps, flat +30.0 ps | tile +45.4 ps, top +94.9 ps, flat +35.8 ps |
-| hold at FF | 8 ps uncertainty | tile +7.5 ps, top +12.0 ps, flat +8.0 ps | tile +7.8 ps, top +12.4 ps, flat +8.1 ps | tile +8.4 ps, top +13.1 ps, flat +6.9 ps |
-| fabric clock, top | 500 MHz, 60 ps setup uncertainty | setup +305.0 ps at SS, +607.2 ps at FF; hold +36.7 ps at SS, +12.0 ps at FF | setup +319.4 ps at SS, +607.6 ps at FF; hold +36.9 ps at SS, +13.1 ps at FF | setup +162.9 ps at SS, +513.4 ps at FF; hold +39.4 ps at SS, +14.2 ps at FF |
-| shift mode | 100 MHz, both clocks | setup tile +1857 ps, top +1699 ps; hold as in func mode | setup tile +1848 ps, top +1639 ps; hold as in func mode | setup tile +1800 ps, top +1640 ps; hold as in func mode |
-| latency, identical in every run | at most 52 cycles (1.0 GHz), at most 49 (grade and release 1.3) | 49 cycles, spread 0, in all 12 bench runs, and in the 96 runs of the top at other clock pairs (`make clock-ratios`, runs/clock-ratios-1.rst) | 49 cycles, spread 0, in all 12 bench runs at 0.833 ns (tile 46) | 49 cycles, spread 0, in all 12 bench runs at 1.0 ns (tile 46) |
-| throughput | one block per cycle | 100% | 100% | 100% |
-| index input delay, result output delay | 450 ps, 400 ps | met, slack +260.4 ps and +280.1 ps at SS | met, slack +130.2 ps and +87.1 ps at SS | met, slack +263.9 ps and +224.4 ps at SS |
-| AHB-Lite input and output delay | 1.0 ns | met, slack +494.2 ps and +282.5 ps at SS | met, slack +443.3 ps and +282.8 ps at SS | met, slack +160.1 ps and +136.8 ps at SS |
-| outline | tile 111.672 x 57.240 um, die 496.584 x 126.360 um (frozen) | equal (goals pass at both levels) | equal (goals pass at both levels) | equal (goals pass at both levels) |
-| pins | those of release 1.0 at both levels | - | equal: every pin's layer, place and size (`make grade-footprint`) | equal: every pin's layer, place and size (`make lp-footprint`) |
-| tile utilization, aspect | 58%, near 2:1 | 57.5%, 1.95:1 | 59.8% routed (57% placed), 1.95:1 | 58.0% routed, 1.95:1 |
-| channels between tiles | at most 12 um | 10.152 um between columns, 11.88 um spine | the same | the same |
-| SLVT share | at most 32% of cells | 12.9% of the tile's cells | tile 17.1%, top 7.2%, block 16.9% | tile 11.0%, top 1.6%, block 10.8% |
-| idle power | at most 15% of full load | 4.9% (5.64 of 114.60 mW) | 5.3% (7.40 of 139.35 mW), bench at 0.833 ns | 4.3% (4.43 of 102.18 mW) |
-| quarter-load power | at most 40% of full load | 30.6% (35.05 mW) | 30.9% (43.00 mW) | 30.3% (30.94 mW) |
-| flops behind clock gates | at least 90% | 97.7% in the tile | 97.7% in the tile | 97.7% in the tile |
-| static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | tile 0.21%, top 1.07%, sum under 1.3% | tile 0.18%, top 1.31%, sum under 1.5% | tile 0.14%, top 0.95%, sum under 1.1% |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | tile M2-M6, top M2-M7 signals, M8-M9 power only | the same | the same |
-| scan chains | every flop, balanced within 5% | 16 chains, 2100 to 2172 flops (3.4%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20, and for the grade the goals of 1.1's figures | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 |
-| size (estimate) | tile about 24,000 cells, top about 12,000 of its own | tile 20,086 synthesized, 22,088 placed; top 1,842 and 3,438 | tile 20,882 and 23,100; top 1,885 and 3,508 | tile 20,597 and 22,957; top 1,856 and 4,129 |
-| full-load power at TT, sign-off's `power_mw` on the workload runs | tile at most 11.86 mW and top at most 107.0 mW (release 1.3 only) | tile 13.18 mW, top 118.93 mW (release 1.1) | tile 16.07 mW, top 143.5 mW | tile 11.705 mW (-11.2%), top 99.245 mW (-16.5%) |
+| target | limit | 1.0 GHz (releases 1.0, 1.1) | 1200 MHz (release 1.2) | 1.0 GHz, power recovered (release 1.3) | release 1.4: base; ECO top |
+|---|---|---|---|---|---|
+| compute clock, setup at SS | 1.0 GHz or 1200 MHz (833 ps), 30 ps uncertainty, 5% OCV | tile +46.2 ps, top +99.7 ps, flat +34.7 ps | tile +38.4 ps, top +68.3 ps, flat +30.0 ps | tile +45.4 ps, top +94.9 ps, flat +35.8 ps | tile +44.3 ps, top +72.0 ps, flat +39.7 ps; ECO top the same |
+| hold at FF | 8 ps uncertainty | tile +7.5 ps, top +12.0 ps, flat +8.0 ps | tile +7.8 ps, top +12.4 ps, flat +8.1 ps | tile +8.4 ps, top +13.1 ps, flat +6.9 ps | tile +7.7 ps, top +12.2 ps, flat +8.1 ps; ECO top the same |
+| fabric clock, top | 500 MHz, 60 ps setup uncertainty | setup +305.0 ps at SS, +607.2 ps at FF; hold +36.7 ps at SS, +12.0 ps at FF | setup +319.4 ps at SS, +607.6 ps at FF; hold +36.9 ps at SS, +13.1 ps at FF | setup +162.9 ps at SS, +513.4 ps at FF; hold +39.4 ps at SS, +14.2 ps at FF | base setup +165.7 ps at SS, +539.0 ps at FF; ECO +100.4 and +503.9 ps; hold +39.6 ps at SS, +15.1 ps at FF in both |
+| shift mode | 100 MHz, both clocks | setup tile +1857 ps, top +1699 ps; hold as in func mode | setup tile +1848 ps, top +1639 ps; hold as in func mode | setup tile +1800 ps, top +1640 ps; hold as in func mode | setup tile +1802 ps, top +1669 ps; hold as in func mode |
+| latency, identical in every run | at most 52 cycles (1.0 GHz), at most 49 (grade and release 1.3) | 49 cycles, spread 0, in all 12 bench runs, and in the 96 runs of the top at other clock pairs (`make clock-ratios`, runs/clock-ratios-1.rst) | 49 cycles, spread 0, in all 12 bench runs at 0.833 ns (tile 46) | 49 cycles, spread 0, in all 12 bench runs at 1.0 ns (tile 46) | 49 cycles, spread 0, in all 12 bench runs at 1.0 ns (tile 46), base and ECO |
+| throughput | one block per cycle | 100% | 100% | 100% | 100% |
+| index input delay, result output delay | 450 ps, 400 ps | met, slack +260.4 ps and +280.1 ps at SS | met, slack +130.2 ps and +87.1 ps at SS | met, slack +263.9 ps and +224.4 ps at SS | met, slack +229.8 ps and +194.9 ps at SS, base and ECO |
+| AHB-Lite input and output delay | 1.0 ns | met, slack +494.2 ps and +282.5 ps at SS | met, slack +443.3 ps and +282.8 ps at SS | met, slack +160.1 ps and +136.8 ps at SS | met, slack +313.5 ps and +146.7 ps at SS; ECO +313.5 ps and +77.2 ps |
+| outline | tile 111.672 x 57.240 um, die 496.584 x 126.360 um (frozen) | equal (goals pass at both levels) | equal (goals pass at both levels) | equal (goals pass at both levels) | equal (goals pass at both levels and on the ECO) |
+| pins | those of release 1.0 at both levels | - | equal: every pin's layer, place and size (`make grade-footprint`) | equal: every pin's layer, place and size (`make lp-footprint`) | equal: every pin's layer, place and size (`make spare-footprint`, `make spare-eco-footprint`) |
+| tile utilization, aspect | 58%, near 2:1 | 57.5%, 1.95:1 | 59.8% routed (57% placed), 1.95:1 | 58.0% routed, 1.95:1 | 58.4% routed, 1.95:1 |
+| channels between tiles | at most 12 um | 10.152 um between columns, 11.88 um spine | the same | the same | the same |
+| SLVT share | at most 32% of cells | 12.9% of the tile's cells | tile 17.1%, top 7.2%, block 16.9% | tile 11.0%, top 1.6%, block 10.8% | tile 9.8%, top 3.6%, block 9.6% |
+| idle power | at most 15% of full load | 4.9% (5.64 of 114.60 mW) | 5.3% (7.40 of 139.35 mW), bench at 0.833 ns | 4.3% (4.43 of 102.18 mW) | 4.3% (4.37 of 102.07 mW) |
+| quarter-load power | at most 40% of full load | 30.6% (35.05 mW) | 30.9% (43.00 mW) | 30.3% (30.94 mW) | 30.3% (30.89 mW) |
+| flops behind clock gates | at least 90% | 97.7% in the tile | 97.7% in the tile | 97.7% in the tile | 97.7% in the tile |
+| static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | tile 0.21%, top 1.07%, sum under 1.3% | tile 0.18%, top 1.31%, sum under 1.5% | tile 0.14%, top 0.95%, sum under 1.1% | tile 0.15%, top 0.95%, sum under 1.1% |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | tile M2-M6, top M2-M7 signals, M8-M9 power only | the same | the same | the same; the ECO keeps M6 to M9 and changes M1 to M5 and V1 to V4 |
+| scan chains | every flop, balanced within 5% | 16 chains, 2100 to 2172 flops (3.4%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.48%), lockups on the launching clock | 16 chains, 2100 to 2173 flops (3.4%), lockups on the launching clock |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20, and for the grade the goals of 1.1's figures | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20 | 100%; tile 30 and 20, top 28 and 20, ECO 28 and 20 |
+| size (estimate) | tile about 24,000 cells, top about 12,000 of its own | tile 20,086 synthesized, 22,088 placed; top 1,842 and 3,438 | tile 20,882 and 23,100; top 1,885 and 3,508 | tile 20,597 and 22,957; top 1,856 and 4,129 | tile 20,597 synthesized, 23,220 placed with 204 spares; top 1,856 and 4,507 with 426 |
+| full-load power at TT, sign-off's `power_mw` on the workload runs | tile at most 11.86 mW and top at most 107.0 mW (release 1.3 only) | tile 13.18 mW, top 118.93 mW (release 1.1) | tile 16.07 mW, top 143.5 mW | tile 11.705 mW (-11.2%), top 99.245 mW (-16.5%) | tile 11.692 mW, top 99.163 mW, ECO top 99.163 mW |
 
 The block holds about 180,100 placed cells (eight tiles of 22,088 and the top's 3,438, taps and fill left
 out) against the 204,000 first planned, with `CANDIDATES` at its maximum of 8, and the plan was corrected
@@ -214,6 +218,34 @@ The ECO on the base's routed top is `gokarna_dm_spare-eco` ([signoff/gokarna_dm_
   fails three links with faults planted by hand (`make link-reset-sweep-faults`). It found no fault in the
   design, so the base has no RTL patch of its own.
 
+| figure (clean run) | release 1.1 | release 1.3 | base of 1.4 | release 1.4 (ECO) |
+|---|---|---|---|---|
+| tile: cells placed, spares, spare area | - | 22,957, -, - | 23,220, 204, 18.7 um2 | the base's |
+| tile: utilization, power at TT, leakage at TT | - | 57.96%, 11.705 mW, 0.0228 mW | 58.38%, 11.692 mW, 0.0213 mW (spares 0.02 uW) | the base's |
+| tile: setup at SS, hold at FF, static drop | - | +45.4 ps, +8.4 ps, 0.14% | +44.3 ps, +7.7 ps, 0.15% | the base's |
+| top: cells placed, spares, spare area | - | 4,129, -, - | 4,507, 426, 38.2 um2 | 4,507, 404 unused and 22 used |
+| top: power at TT, std-cell leakage at TT | 118.925 mW, 0.354 mW | 99.245 mW, 0.229 mW | 99.163 mW, 0.215 mW (spares 0.37 uW) | 99.163 mW |
+| top: `clk` setup at SS, hold at FF | +99.7, +12.0 ps | +94.9, +13.1 ps | +72.0, +12.2 ps | +72.0, +12.2 ps |
+| `hclk` setup at SS and FF | +266.4, +586.0 ps | +162.9, +513.4 ps | +165.7, +539.0 ps | +100.4, +503.9 ps |
+| `hclk` hold at SS and FF | +36.7, +12.0 ps | +39.4, +14.2 ps | +39.6, +15.1 ps | +39.6, +15.1 ps |
+| AHB-Lite inputs and outputs, setup at SS | +494.2, +282.5 ps | +160.1, +136.8 ps | +313.5, +146.7 ps | +313.5, +77.2 ps |
+| hold buffers at the top | 577 | 1,302 | 1,323 | 1,323 |
+| flat setup at SS, hold at FF | +34.7, +8.0 ps | +35.8, +6.9 ps | +39.7, +8.1 ps | +39.7, +8.1 ps |
+| SLVT share: tile, top, block | 12.9% (tile) | 11.0%, 1.6%, 10.8% | 9.8%, 3.6%, 9.6% | the base's |
+| idle, quarter load, shift | 4.9%, 30.6%, - | 4.3%, 30.3%, 15.5% | 4.3%, 30.3%, 15.5% | the base's |
+| static drop at the top | 1.07% | 0.95% | 0.95% | 0.95% |
+| cells added, removed, resized, moved; nets rerouted | - | - | - | 0, 0, 0, 0; 53 |
+| GDS layers changed against the base | - | - | - | M1 to M5, V1 to V4 (`make spare-eco-masks`) |
+
+The ECO spent 65 ps of the base's `hclk` setup slack at SS and 69.5 ps at the AHB-Lite outputs, on the path
+through the mapped OR2, the base's error and enable logic, the AND2 on the read enable and the AO21 of each
+bit that can read 1. The base left +165.7 and +146.7 ps, and +100.4 and +77.2 ps are left, so one more change
+of that size, a few kit gates on a read or response path, fits in metal alone. Hold is unchanged, since wiring spares into a path only adds delay. Taking each
+memory's clock gate one buffer nearer the root moved the write gates' clock from 148 to 93 to 95 ps and the
+read gates' from 521 to 504 ps at SS. The AHB-Lite inputs have 153 ps more than in release 1.3, but the hold
+buffers stay at release 1.3's count: the two corrections of [runs/spare-1.rst](runs/spare-1.rst) added 127, and the rest stand on
+the memories' inputs and the top's flops as in release 1.3.
+
 The attempts and their figures are in [runs/spare-1.rst](runs/spare-1.rst). Each figure below is from the
 clean run [runs/signoff-clean-6.rst](runs/signoff-clean-6.rst).
 
@@ -221,11 +253,13 @@ clean run [runs/signoff-clean-6.rst](runs/signoff-clean-6.rst).
 
 `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm` (release 1.0, unchanged), `SIGNOFF PASS gokarna_dm-eco`
 (release 1.1), `SIGNOFF PASS dm_tile_1200` and `SIGNOFF PASS gokarna_dm_1200` (release 1.2), `SIGNOFF PASS
-dm_tile_lp` and `SIGNOFF PASS gokarna_dm_lp` (release 1.3) come from the one clean `make signoff` run above,
-and every project script passed in it, on all four tops. All seven passed the release bars on that build
-([runs/release-5.rst](runs/release-5.rst)). signoff/pending is empty and there is no tb/pending. The RTL of
+dm_tile_lp` and `SIGNOFF PASS gokarna_dm_lp` (release 1.3), `SIGNOFF PASS dm_tile_spare` and `SIGNOFF PASS
+gokarna_dm_spare` (the base of release 1.4) and `SIGNOFF PASS gokarna_dm_spare-eco` (release 1.4) come from the
+one clean `make signoff` run above, and every project script passed in it, on all six tops. All ten passed
+the release bars on that build ([runs/release-6.rst](runs/release-6.rst)). signoff/pending is empty and there is no tb/pending. The RTL of
 release 1.0 is frozen (commit 9679074 for the top, 70a8d67 for the tile) and has not changed since; releases
-1.1 and 1.2 change it only through `eco/rtl.patch`, and release 1.3 through `eco/rtl.patch` and then
+1.1 and 1.2 change it only through `eco/rtl.patch`, release 1.4 through `id/rtl.patch` after those of release
+1.3, and release 1.3 and the base of 1.4 through `eco/rtl.patch` and then
 `lp/rtl.patch`. The benches, `eco/rtl.patch` and `eco/bench.patch` are frozen too, beside the RTL.
 
 Open items and known weaknesses:
@@ -272,9 +306,13 @@ Open items and known weaknesses:
 - The link sweep checks the holding register against the declared crossing: never written while req is high,
   nor between the compute side's synchronized req rising and its copy. The link does rewrite it on a commit
   while the last handshake is still closing (req low, synchronized ack high), which that contract allows.
-  The second rule has been seen to bite only on a faulty link, since the sweep applies no compute reset after
-  start-up, so a compute reset in the middle of a handshake is not swept there. A change of the register at
-  the exact edge of the copy is not flagged.
+  The second rule has been seen to bite only on a faulty link. A change of the register at the exact edge of
+  the copy is not flagged. `make link-reset-sweep` adds a compute reset over every `hclk` edge of a handshake;
+  it takes the bus slave's part from a model of `dm_ahb`'s signals, so the ERROR cycles on the bus and RSTDET
+  are not checked there, and four terms of the link and feeder (`!crst_now` in the link's `done` and `free`,
+  the feeder's wait for req low after its reset, and its clear of known or of its active copy alone) can be
+  removed without the sweep failing, because the feeder clears `ack` at the edge at which it raises `crst`.
+  It runs with no cell delays, so each synchronizer takes exactly two edges.
 - Release 1.3's tile draws 11.705 mW against its goal of 11.86 mW, 1.3% under it; the top has 7.3% in hand.
   Sign-off's power leaves out glitches, and the memories' power comes from their typical Liberty (1.345 pJ
   an edge at each clock pin) and the fixed 1.5 mW each, so the 8.05 mW saved at the memories holds only if a
@@ -290,6 +328,25 @@ Open items and known weaknesses:
 - The grade's static drop at the top (1.31%, each tile at its own run's 16.07 mW) and the tile's own (0.18%)
   add up to 1.49%, close to the top's 1.5% share; a chip whose bumps or grid are weaker than the model of
   [doc/integration.rst](doc/integration.rst) has no margin left there.
+- Release 1.4's base has no spare flop, so a change that needs new state or a synchronizer needs the base
+  layers. Its ECO patch (`id/eco.patch.tsv`) names the base's own instances (`_2311_`, `_2321_`, the drivers of
+  `hrdata`), which hold only for this base's netlist: the stage stops when a name is missing, and equivalence
+  with the patched RTL's synthesis proves the result, but a base synthesized again needs the list written
+  again.
+- The ECO stage's router counts the held nets' wires against their own special copies at its close (47,601
+  markers); the finish stage's check on the saved layout found 0, and sign-off's DRC passed.
+- The base's top repairs the index inputs' hold with 20 ps more margin, since the flat check budgets them
+  from the whole block's mean clock arrival and reads them 21 ps worse than the top's own view. Releases 1.0
+  to 1.3 keep their margins (flat hold +6.9 ps in release 1.3).
+- Taking the memories' clock gates one buffer nearer the root did not bring the top's hold buffers back to
+  release 1.1's count (1,323 in the base, 1,302 in release 1.3, 577 in release 1.1).
+- The base tile's utilization is 58.4% against the 58% target, within the floorplan check's 55 to 61%.
+- Release 1.4's Liberty views give `out_valid` 656, 490 and 396 ps of clock to output at SS, TT and FF, 55, 36
+  and 27 ps more than release 1.3's, and the index and result ports have 34 and 30 ps less setup slack (+229.8
+  and +194.9 ps at SS); a chip that took release 1.3's views must time 1.4 with its own.
+- Sign-off takes at most twelve bench runs, so the `ID` accesses of the `id` run also run at the end of the
+  `ahb` run. The bench checks what `ID` reads, not that each release bit has a gate of its own; the spare map
+  of `make spare-eco-maps` shows each bit's AO21 and its tie.
 - Tiles 6 and 7 are named `tile_6.u_tile_6` and `tile_7.u_tile_7`, because they sit in generate blocks
   that `CANDIDATES` switches.
 
@@ -302,6 +359,7 @@ Open items and known weaknesses:
 | 1.1, benches of 0ed755b | 0ed755b | [signoff-clean-3](runs/signoff-clean-3.rst), from a clean checkout of 0ed755b, 48 minutes | [release-3](runs/release-3.rst), the release bars of all three on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, all also under `--release`, record unchanged |
 | 1.2 (1200 MHz grade) | c18da8b | [signoff-clean-4](runs/signoff-clean-4.rst), from a clean checkout of c18da8b, 82 minutes, all five configurations | [release-4](runs/release-4.rst), the release bars of all five on that build | `SIGNOFF PASS dm_tile`, `SIGNOFF PASS gokarna_dm`, `SIGNOFF PASS gokarna_dm-eco`, `SIGNOFF PASS dm_tile_1200`, `SIGNOFF PASS gokarna_dm_1200`, all also under `--release`, record unchanged for 1.0 and 1.1 |
 | 1.3 (power recovered) | 84b1d1d | [signoff-clean-5](runs/signoff-clean-5.rst), from a clean checkout of 84b1d1d, all seven configurations | [release-5](runs/release-5.rst), the release bars of all seven on that build | `SIGNOFF PASS` for `dm_tile`, `gokarna_dm`, `gokarna_dm-eco`, `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_lp` and `gokarna_dm_lp`, all also under `--release`, record unchanged for 1.0 to 1.2 |
+| 1.4 (ID register on spare cells) | d7286e3 | [signoff-clean-6](runs/signoff-clean-6.rst), from a clean checkout of d7286e3, all ten configurations | [release-6](runs/release-6.rst), the release bars of all ten on that build | `SIGNOFF PASS` for the seven above and `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_spare-eco`, all also under `--release`, record unchanged for 1.0 to 1.3 |
 
 Each release is named by its commit on main. Commit 6b2e17d holds the sources of the first clean run with
 the figures that it recorded, and commit 471af45 those of the second with the ECO's recorded figures.
