@@ -1064,7 +1064,11 @@ registers beside it, and the top had 1,302 hold buffers against 577 in release
 Reserves for a metal-only change. Such a change can add no buffer, resize or
 flavour swap, so the slack that it spends must be left in the base. An LVT gate
 of the kit costs 15 to 25 ps at SS with its wire from an island in the register
-block. The ``ID`` change puts two gates on the read enable and one on each
-read-data bit, ahead of the AHB-Lite output ports, and its address decode runs
-beside the existing one. The reserves and what the change spent are in the
-results below.
+block. The base keeps +165.7 ps of ``hclk`` setup at SS, +146.7 ps at the
+AHB-Lite outputs and +313.5 ps at its inputs, and +15.1 ps of ``hclk`` hold at
+FF, which a metal change can only lengthen. The outputs' reserve therefore
+holds five to nine kit gates in series on a read or response path. The ``ID``
+change puts an OR2 on the error decode, an AND2 on the read enable and an AO21
+on each read-data bit that can read 1, and its address decode runs beside the
+existing one. It spent 65 ps of the ``hclk`` reserve and 69.5 ps at the
+outputs (``runs/spare-1.rst``), so one more change of its size fits.
