@@ -16,6 +16,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["M8", "V8", "M9"]
 reason = "a metal-only change: the ID register's gates are spares that the base already holds, so no cell is added, removed, moved or resized, and only the wires and vias of the nets that the change joins are redrawn"
 
+# The release bits have no constant output to list: each is an AO21 spare with A2 on its island's tie-high
+# net for a 1 or tie-low net for a 0, whose output is the base's read-data bit ORed with the ID read enable
+# for a 1 and the base's bit alone for a 0; the spares left unused keep their open outputs.
+
 # no cell added, removed, moved or resized, and no net rerouted but the 53 that the patch joins: the 5 base
 # nets that its decode reads, the 16 nets that its gates take over and their drivers' 16 new nets, 6 new gate
 # outputs, and the tie nets of the 5 islands whose spares it uses
