@@ -266,6 +266,22 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - 1 track tile, 0 top
      - 0
      - 3497.2, 584.0, 584.0 (own cells)
+   * - ``signoff-clean-6``
+     - clean ``make signoff`` of all ten configurations in three streams, PASS (the seven of ``signoff-clean-5``, the base tile and top and the ECO top of release 1.4), record unchanged
+     - +46.2, +99.7, +99.7, +38.4, +68.3, +45.4, +94.9, +44.3, +72.0, +72.0
+     - 0
+     - +7.5, +12.0, +12.0, +7.8, +12.4, +8.4, +13.1, +7.7, +12.2, +12.2
+     - -
+     - 0
+     - 3446.7, 475.1, 476.0, 3581.8, 476.0, 3472.4, 549.0, 3497.2, 584.0, 584.0 (own cells)
+   * - ``release-6``
+     - release bars of all ten configurations on that build, PASS; hand-off of releases 1.0 to 1.4
+     - as ``signoff-clean-6``
+     - 0
+     - as ``signoff-clean-6``
+     - -
+     - 0
+     - as ``signoff-clean-6``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
