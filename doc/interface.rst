@@ -698,10 +698,88 @@ A driver identifies the block before it uses any other register:
    and the later releases read it as 1 until software clears it.
 #. If the read gets OKAY, compare bits 31:16 with DESIGN = 0x444D. Bits 7:0 give
    the release only when DESIGN matches, as MAJOR in bits 7:4 and MINOR in bits
-   3:0 (0x14 for release 1.4). Bits 15:8 are reserved and are masked before any
-   comparison. A word with another DESIGN did not come from Gokarna-DM, for
+   3:0 (0x14 for release 1.4, 0x15 for release 1.5). Bits 15:8 are reserved in
+   release 1.4 and give the candidate count in release 1.5 (see
+   `Six-candidate derivative (release 1.5)`_). A release 1.4 driver masks them
+   before any comparison. A word with another DESIGN did not come from Gokarna-DM, for
    example because the chip's decoder maps another slave at this base, and the
    driver must not use its bits 7:0.
+
+Six-candidate derivative (release 1.5)
+--------------------------------------
+
+Release 1.5 (``gokarna_dm6``) is release 1.4 built with ``CANDIDATES`` = 6.
+Its top level is still the module ``gokarna_dm``, and everything in this
+document holds for it, with the differences listed here.
+
+.. list-table:: Differences of release 1.5
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - tiles, candidates
+     - 8, numbered 0 to 7
+     - 6, numbered 0 to 5
+   * - ``out_cand[2:0]``
+     - 0 to 7
+     - 0 to 5, still 3 bits
+   * - ``scan_in``, ``scan_out``
+     - ``[15:0]``, 16 chains
+     - ``[11:0]``, 12 chains
+   * - ``CAND_EN`` reset value
+     - 0xFF
+     - 0x3F
+   * - ``ID``
+     - 0x444D0014
+     - 0x444D0615
+
+The index, result and AHB-Lite ports, their timing and the latency of 49
+``clk`` cycles are unchanged. Chain k runs from ``scan_in[k]`` through tile
+k / 2 (rounded down) to ``scan_out[k]``, as in release 1.4.
+
+The winner is chosen as in `Index and result ports`_ among candidates 0 to 5.
+Between equal energies the lower candidate number wins.
+
+Bits 6 and 7 of ``CAND_EN`` read 0 and ignore writes, so a write of 0xFF
+enables candidates 0 to 5. Each set still has eight library entries, and all
+eight are stored and read back over AHB-Lite. A commit loads entries 8 x SET to
+8 x SET + 5 into tiles 0 to 5. Entries 8 x SET + 6 and 8 x SET + 7 are never fed
+to a tile.
+
+.. list-table:: ID (0x014) in release 1.5
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - bits
+     - access
+     - value
+     - meaning
+   * - 31:16
+     - RO
+     - 0x444D
+     - DESIGN, as in release 1.4.
+   * - 15:8
+     - RO
+     - 0x06
+     - CAND. Number of candidates. 0 stands for the eight candidates of
+       release 1.4.
+   * - 7:4
+     - RO
+     - 1
+     - MAJOR.
+   * - 3:0
+     - RO
+     - 5
+     - MINOR.
+
+The eight release bits (7:0) are metal-editable as in release 1.4, each driven
+by a gate of its own with a tie-high and a tie-low cell beside it. CAND is fixed
+by the build. A driver written for release 1.4 masks bits 15:8 and reads release
+1.5 as a later release of the same block. A driver that handles both reads the
+candidate count from CAND (8 when CAND is 0) and uses it to size ``CAND_EN``
+and the commit. All other accesses of ``ID`` behave as in release 1.4.
 
 Resets
 ------
