@@ -8,6 +8,7 @@ include flow/top/top.mk
 include flow/eco/eco.mk
 include tests/ratios/ratios.mk
 include tests/link/link.mk
+include tests/select6/select6.mk
 
 TILE := build/tile
 TILE_RTL := rtl/dm_pkg.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_step.sv rtl/dm_tile.sv

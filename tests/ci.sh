@@ -77,6 +77,10 @@ report clock-ratios-faults
 step link-sweep make link-sweep link-sweep-faults
 report link-sweep
 
+# the six-candidate top's selection against the model, with stand-in tiles, and the faulty pairing it must catch
+step select6 make select6 select6-faults
+report select6
+
 # release 1.3's link with its feeder under a compute reset swept over each handshake, and the faulty links it
 # must catch
 step link-reset-sweep make link-reset-sweep link-reset-sweep-faults
