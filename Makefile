@@ -154,10 +154,12 @@ tile-scan-flush: $(TILE_CHECKS)/place.v
 # four-state simulation of the top from power-up through both resets, with idle inputs
 RESET_X := build/reset_x
 RESET_X_RTL = $(DESIGN_RTL)
+# defines of the project's own benches: DM_CHAINS for a top with other than 16 scan chains
+BENCH_DEFINES ?=
 reset-x:
 	mkdir -p $(RESET_X)
 	printf '%s\n' sim/asap7_cells.sv sim/fakeregfile_128x64.sv $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv > $(RESET_X)/files.f
-	$(SIMULATE) -f $(RESET_X)/files.f --top reset_x_tb --seed 1 > $(RESET_X)/sim.log 2>&1; status=$$?; \
+	$(SIMULATE) $(BENCH_DEFINES) -f $(RESET_X)/files.f --top reset_x_tb --seed 1 > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(RESET_X)/sim.log | head -n 12; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS reset_x' $(RESET_X)/sim.log; then \
 	    echo "FAIL reset-x: simulator exit $$status, see $(RESET_X)/sim.log"; exit 1; fi
@@ -224,10 +226,10 @@ POWER_LIBS = $(shell echo 'source flow/common/kit.tcl; puts [kit_libs TT]' | tcl
 POWER_NETLISTS := $(POWER)/dm_tile.v $(POWER)/gokarna_dm.v
 POWER_VIEWS := checks/power.tcl $(POWER_NETLISTS) $(POWER)/gokarna_dm.spef $(POWER)/dm_tile.spef $(CHECK_SDC)
 power_activity = python3 checks/power_activity.py $(addprefix --netlist ,$(POWER_NETLISTS)) --liberty $(POWER_LIBS) \
-  --models sim/fakeregfile_128x64.sv --simulate "$(SIMULATE_THREADED)" \
+  --models sim/fakeregfile_128x64.sv --simulate "$(SIMULATE_THREADED) $(BENCH_DEFINES)" \
   --activity "$(call ACTIVITY,{saif},{scope},{from_ps},{to_ps})"
 power_env = NETLIST_DIR=$(POWER) TOP_SPEF=$(POWER)/gokarna_dm.spef TILE_SPEF=$(POWER)/dm_tile.spef \
-  SDC_FILE=$(CHECK_SDC)
+  SDC_FILE=$(CHECK_SDC) TILES=$(CHECK_TILES)
 # the compute period of the bench's power runs: 1 ns, or the grade's 0.833 ns
 POWER_PERIOD ?= 1
 BENCH ?= tb/gokarna_dm_ref_pkg.sv tb/gokarna_dm_tb.sv

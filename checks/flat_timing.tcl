@@ -16,8 +16,9 @@ link_design -hier gokarna_dm
 # the top's extraction, then each tile's at its own instance
 read_spef $::env(TOP_SPEF)
 set tiles [lsort [lmap cell [get_cells -filter "ref_name == dm_tile" *] {get_full_name $cell}]]
-if {[llength $tiles] != 8} {
-  error "flat_timing: [llength $tiles] dm_tile instances, 8 expected"
+set expected [expr {[info exists ::env(TILES)] ? $::env(TILES) : 8}]
+if {[llength $tiles] != $expected} {
+  error "flat_timing: [llength $tiles] dm_tile instances, $expected expected"
 }
 foreach tile $tiles {
   read_spef -path $tile $::env(TILE_SPEF)

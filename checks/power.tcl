@@ -16,8 +16,9 @@ link_design -hier gokarna_dm
 # extraction of the top, then of each tile at its instance
 read_spef $::env(TOP_SPEF)
 set tiles [lsort [lmap cell [get_cells -filter "ref_name == dm_tile" *] {get_full_name $cell}]]
-if {[llength $tiles] != 8} {
-  puts "FAIL power: [llength $tiles] dm_tile instances, 8 expected"
+set expected [expr {[info exists ::env(TILES)] ? $::env(TILES) : 8}]
+if {[llength $tiles] != $expected} {
+  puts "FAIL power: [llength $tiles] dm_tile instances, $expected expected"
   exit 1
 }
 foreach tile $tiles {

@@ -29,6 +29,18 @@ WEST_FACES = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
 failures = []
 
 
+def read_placement(path):
+    places = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        tile, row, column = line.split("\t")
+        if row not in ("upper", "lower"):
+            raise SystemExit(f"{path}: bad row in '{line}'")
+        places[int(tile)] = (row, int(column))
+    return places
+
+
 def report(ok, name, text):
     print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
     if not ok:
@@ -297,6 +309,7 @@ def main():
     parser.add_argument("--tile-lef", default="build/tile/views/dm_tile.lef")
     parser.add_argument("--top-flow", default="flow/top/load.tcl")
     parser.add_argument("--tile-flow", default="flow/common/session.tcl")
+    parser.add_argument("--placement", default="flow/top/tiles.tsv", help="placement table: tile, row, column")
     parser.add_argument("--before-tree", action="store_true",
                         help="the DEFs are from before the clock tree and the top's stitch, as in CI")
     args = parser.parse_args()
@@ -326,22 +339,40 @@ def main():
     report(not unplaced, "placed", f"{len(unplaced)} unplaced instances {unplaced[:3]}")
     boxes = {number: box(c, macros) for number, c in tiles.items()}
 
-    # rows and orientation: upper row 0..3 in N, lower row 4..7 in FS, each west to east
-    upper = sorted((n for n in tiles if n < 4), key=lambda n: boxes[n][0])
-    lower = sorted((n for n in tiles if n >= 4), key=lambda n: boxes[n][0])
-    report(upper == sorted(upper) and lower == sorted(lower), "tile order", f"upper {upper}, lower {lower} west to east")
-    wrong = [f"u_tile_{n} {tiles[n]['orient']}" for n in tiles if tiles[n]["orient"] != ("N" if n < 4 else "FS")]
+    # rows and orientation from the placement table: upper row in N, lower row in FS, each in its column
+    places = read_placement(args.placement)
+    report(sorted(places) == sorted(tiles), "placement table", f"{args.placement} places tiles {sorted(places)}, "
+           f"the DEF has {sorted(tiles)}")
+    upper = sorted((n for n in tiles if places.get(n, ("", 0))[0] == "upper"), key=lambda n: boxes[n][0])
+    lower = sorted((n for n in tiles if places.get(n, ("", 0))[0] == "lower"), key=lambda n: boxes[n][0])
+    wanted = {row: sorted((n for n in tiles if places.get(n, ("", 0))[0] == row), key=lambda n: places[n][1])
+              for row in ("upper", "lower")}
+    report(upper == wanted["upper"] and lower == wanted["lower"], "tile order",
+           f"upper {upper}, lower {lower} west to east, table upper {wanted['upper']}, lower {wanted['lower']}")
+    wrong = [f"u_tile_{n} {tiles[n]['orient']}" for n in tiles
+             if tiles[n]["orient"] != ("N" if places.get(n, ("", 0))[0] == "upper" else "FS")]
     report(not wrong, "tile orientation", "upper N (R0), lower FS (MX)" + (f"; wrong: {wrong}" if wrong else ""))
-    report(min(boxes[n][1] for n in upper) >= max(boxes[n][3] for n in lower), "tile rows", "upper row above the lower row")
+    report(bool(upper) and bool(lower) and min(boxes[n][1] for n in upper) >= max(boxes[n][3] for n in lower),
+           "tile rows", "upper row above the lower row")
+    columns = {}
+    for n in tiles:
+        if n in places:
+            columns.setdefault(places[n][1], []).append(n)
+    misaligned = [f"column {c}: {members}" for c, members in sorted(columns.items())
+                  if len({round(boxes[n][0], 3) for n in members}) != 1]
+    report(not misaligned, "tile columns", f"{len(columns)} columns, each tile at its column's x" +
+           (f"; not aligned: {misaligned}" if misaligned else ""))
 
     # gaps between neighbouring tiles in a row and across the spine
     gaps = []
     for row in (upper, lower):
         for west, east in zip(row, row[1:]):
             gaps.append((f"u_tile_{west}-u_tile_{east}", boxes[east][0] - boxes[west][2]))
-    for n in upper:
-        if n + 4 in tiles:
-            gaps.append((f"spine u_tile_{n}-u_tile_{n + 4}", boxes[n][1] - boxes[n + 4][3]))
+    for members in columns.values():
+        for n in members:
+            for m in members:
+                if places[n][0] == "upper" and places[m][0] == "lower":
+                    gaps.append((f"spine u_tile_{n}-u_tile_{m}", boxes[n][1] - boxes[m][3]))
     bad = [f"{name} {gap:.3f}" for name, gap in gaps if not 0 < gap <= MAX_GAP]
     report(not bad, "gaps", f"{len(gaps)} gaps, {min(g for _, g in gaps):.3f} to {max(g for _, g in gaps):.3f} um, "
            f"limit {MAX_GAP}" + (f"; outside: {bad}" if bad else ""))
@@ -350,7 +381,7 @@ def main():
     off_edge = [name for name, shapes in macros["dm_tile"]["pins"].items() if any(shape[2] > 1e-6 for shape in shapes)]
     report(not off_edge, "tile pins on one edge", f"{len(macros['dm_tile']['pins'])} pins on the south edge of the abstract"
            + (f"; elsewhere: {off_edge[:4]}" if off_edge else ""))
-    facing = [f"u_tile_{n}" for n in tiles if SOUTH_FACES.get(tiles[n]["orient"]) != ("south" if n < 4 else "north")]
+    facing = [f"u_tile_{n}" for n in tiles if SOUTH_FACES.get(tiles[n]["orient"]) != ("south" if places.get(n, ("", 0))[0] == "upper" else "north")]
     report(not facing, "tile pins face the spine", "pin edge faces the spine in every tile" +
            (f"; not in {facing}" if facing else ""))
 
@@ -427,7 +458,8 @@ def main():
     report(not high, "tile abstract layers", f"pins and obstructions up to {TOP_LAYER['tile']}" +
            (f"; above: {high}" if high else ""))
 
-    # scan chains: two in each tile, sixteen at the top, each through its tile, balanced
+    # scan chains: two in each tile, two for each tile at the top as the scan_out ports count them, each
+    # through its tile, balanced
     def described(counts, end):
         def many(count, noun):
             return f"{count} {noun}{'s' * (count != 1)}"
@@ -450,7 +482,9 @@ def main():
     clocks = clock_roots(top, links)
     lengths = {}
     chained = 0
-    for k in range(16):
+    top_chains = len([name for name in top["pins"] if re.fullmatch(r"scan_out\[\d+\]", name)])
+    report(top_chains == 2 * len(tiles), "top chains", f"{top_chains} scan_out ports for {len(tiles)} tiles")
+    for k in range(top_chains):
         counts, end, error = chain(top, f"scan_in[{k}]", links, clocks)
         expected = f"u_tile_{k // 2}/scan_in[{k % 2}]"
         through = (error is None and re.fullmatch(rf"(\S*\.)?{re.escape(expected)}", end) is not None

@@ -77,7 +77,12 @@ if {$channel > $channel_limit || $spine > $channel_limit} {
   error "channel [microns $channel] um or spine [microns $spine] um over 12 um"
 }
 
-set columns [expr {min(4, [dict size $tiles])}]
+# columns and rows of the placement table, which must place every tile
+set places [tile_placement]
+if {[lsort -integer [dict keys $places]] ne [lsort -integer [dict keys $tiles]]} {
+  error "placement table places tiles [lsort -integer [dict keys $places]], the netlist has [lsort -integer [dict keys $tiles]]"
+}
+set columns [expr {1 + [tcl::mathfunc::max {*}[lmap place [dict values $places] {lindex $place 1}]]}]
 set die_w [expr {$bay_w + $columns * $tile_w + ($columns - 1) * $channel}]
 set die_h [expr {$upper_y + $tile_h}]
 puts "floorplan: die [microns $die_w] x [microns $die_h] um, tile [microns $tile_w] x [microns $tile_h] um,\
@@ -91,9 +96,9 @@ set_layers
 
 # tiles: upper row R0 with pins on its south edge, lower row MX so that its pins face the spine too
 dict for {number inst} $tiles {
-  set column [expr {$number % 4}]
+  lassign [dict get $places $number] row column
   set x [expr {$bay_w + $column * $column_pitch}]
-  if {$number < 4} {
+  if {$row eq "upper"} {
     place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $upper_y]] -orientation R0
   } else {
     place_macro -macro_name [$inst getName] -location [list [microns $x] 0] -orientation MX
@@ -111,6 +116,34 @@ place_macro -macro_name [$lower_sram getName] -orientation MY \
 
 foreach inst [concat [dict values $tiles] $srams] {
   $inst setPlacementStatus FIRM
+}
+
+# KEEP_INSTS: cells that no repair, resizing or fill may change, and the nets that join only them
+if {[info exists ::env(KEEP_INSTS)]} {
+  set kept [lmap inst [$block getInsts] {
+    if {![string match $::env(KEEP_INSTS) [$inst getName]]} continue
+    set inst
+  }]
+  if {![llength $kept]} {
+    error "no instance matches KEEP_INSTS $::env(KEEP_INSTS)"
+  }
+  set nets {}
+  foreach inst $kept {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      if {[llength [lmap other [$net getITerms] {
+        if {[[$other getInst] getName] in [lmap k $kept {$k getName}]} continue
+        set other
+      }]] == 0} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach object [concat $kept [dict values $nets]] {
+    $object setDoNotTouch 1
+  }
+  puts "floorplan: [llength $kept] instances and [dict size $nets] nets kept as they are"
 }
 
 proc keep_out {inst halo_x halo_y} {

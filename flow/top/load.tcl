@@ -25,6 +25,23 @@ proc set_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# tile places from the placement table (tile, row, column): TILE_PLACEMENT, else the eight-tile table
+proc tile_placement {} {
+  set path [expr {[info exists ::env(TILE_PLACEMENT)] ? $::env(TILE_PLACEMENT) : "flow/top/tiles.tsv"}]
+  set stream [open $path]
+  set places {}
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] tile row column
+    if {$row ni {upper lower} || ![string is integer -strict $column]} {
+      error "tile_placement: $path: bad line '$line'"
+    }
+    dict set places $tile [list $row $column]
+  }
+  close $stream
+  return $places
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb

@@ -36,11 +36,11 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# scan pins on the north edge over the upper tiles, in the middle of gaps between the M7 straps so that their
-# wires drop straight down to the spine; column c carries chains 2c and 2c+1 of its upper tile and 2c+8 and 2c+9
-# of its lower tile
+# scan pins on the north edge over each column, in the middle of gaps between the M7 straps so that their
+# wires drop straight down to the spine; a column carries the two chains of each of its tiles, upper tile first
 set block [ord::get_db_block]
-set die_top [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+set dbu [$block getDbUnitsPerMicron]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set straps {}
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
@@ -54,22 +54,33 @@ foreach net {VDD VSS} {
 set straps [lsort -integer -index 0 -unique $straps]
 set gaps {}
 foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
-  lappend gaps [expr {([lindex $west 1] + [lindex $east 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  lappend gaps [expr {([lindex $west 1] + [lindex $east 0]) / 2.0 / $dbu}]
 }
 
-set upper_tiles [lsort -real -index 1 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "dm_tile" || [$inst getOrient] ne "R0"} continue
-  list $inst [expr {double([[$inst getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
-}]]
-set column 0
-foreach entry $upper_tiles {
-  lassign $entry inst west
-  set east [expr {double([[$inst getBBox] xMax]) / [$block getDbUnitsPerMicron]}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dm_tile"} {
+    dict set tiles [regsub {.*_} [$inst getName] {}] $inst
+  }
+}
+set columns {}
+dict for {tile place} [tile_placement] {
+  lassign $place row column
+  dict lappend columns $column [list [expr {$row eq "upper" ? 0 : 1}] $tile]
+}
+set placed 0
+foreach column [lsort -integer [dict keys $columns]] {
+  set column_tiles [lmap entry [lsort -integer -index 0 [dict get $columns $column]] {lindex $entry 1}]
+  set box [[dict get $tiles [lindex $column_tiles 0]] getBBox]
+  set west [expr {double([$box xMin]) / $dbu}]
+  set east [expr {double([$box xMax]) / $dbu}]
   set names [expr {$column == 0 ? "scan_en" : ""}]
-  foreach chain [list [expr {2 * $column}] [expr {2 * $column + 1}] [expr {2 * $column + 8}] [expr {2 * $column + 9}]] {
-    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-      if {[$block findBTerm $name] ne "NULL"} {
-        lappend names $name
+  foreach tile $column_tiles {
+    foreach chain [list [expr {2 * $tile}] [expr {2 * $tile + 1}]] {
+      foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        if {[$block findBTerm $name] ne "NULL"} {
+          lappend names $name
+        }
       }
     }
   }
@@ -86,7 +97,11 @@ foreach entry $upper_tiles {
     place_pin -pin_name $name -layer M7 -location [list $x $die_top] -pin_size {0.032 0.32} -force_to_die_boundary
     incr index
   }
-  incr column
+  incr placed [llength $names]
+}
+set scan_pins [llength [lsearch -all -inline [lmap port [$block getBTerms] {$port getName}] scan_*]]
+if {$placed != $scan_pins} {
+  error "placed $placed of $scan_pins scan pins"
 }
 
 save_stage pdn

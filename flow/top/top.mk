@@ -13,6 +13,9 @@ top_env = BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS) NETLIST=$(TOP_NETLIST) SDC_F
 # 1200 MHz grade's (CHECK_TOP=build/top_1200 with CHECK_SDC=sdc/gokarna_dm_1200.sdc)
 CHECK_TOP ?= $(TOP)
 CHECK_SDC ?= sdc/gokarna_dm.sdc
+# the placement table and tile count of the top that the checks read
+CHECK_PLACEMENT ?= flow/top/tiles.tsv
+CHECK_TILES ?= 8
 check_env = BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TILE_VIEWS) SDC_FILE=$(CHECK_SDC) DM_MODE=func
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-stitch top-chains top-cts top-route top-final \
@@ -94,14 +97,15 @@ ci-top: $(TOP)/global_place.odb
 
 # both levels on their routed DEFs; a chain that skips its lockup and a pin on the wrong edge must fail
 check-floorplan: $(CHECK_TOP)/final.def $(TILE_FINAL).def flow/check_floorplan.py tests/checks/make_bad_floorplan.py
-	python3 flow/check_floorplan.py --top $(CHECK_TOP)/final.def --tile $(TILE_FINAL).def --tile-lef $(TILE_VIEWS)/dm_tile.lef
+	python3 flow/check_floorplan.py --top $(CHECK_TOP)/final.def --tile $(TILE_FINAL).def --tile-lef $(TILE_VIEWS)/dm_tile.lef \
+	  --placement $(CHECK_PLACEMENT)
 	python3 tests/checks/make_bad_floorplan.py $(CHECK_TOP)/final.def $(CHECK_TOP)/floorplan_bad
 	$(EXPECT) fail floorplan-lockup-bypass $(CHECK_TOP)/floorplan_bad/lockup_bypass.log 'FAIL top chain [0-9]+: .*no lockup before' \
 	  python3 flow/check_floorplan.py --top $(CHECK_TOP)/floorplan_bad/top_lockup_bypass.def --tile $(TILE_FINAL).def \
-	  --tile-lef $(TILE_VIEWS)/dm_tile.lef
+	  --tile-lef $(TILE_VIEWS)/dm_tile.lef --placement $(CHECK_PLACEMENT)
 	$(EXPECT) fail floorplan-pin-side $(CHECK_TOP)/floorplan_bad/pin_side.log 'FAIL top pin sides: .*wrong: .*in_valid' \
 	  python3 flow/check_floorplan.py --top $(CHECK_TOP)/floorplan_bad/top_pin_side.def --tile $(TILE_FINAL).def \
-	  --tile-lef $(TILE_VIEWS)/dm_tile.lef
+	  --tile-lef $(TILE_VIEWS)/dm_tile.lef --placement $(CHECK_PLACEMENT)
 
 # the sixteen chains through the tiles' own
 top-chains: $(TOP)/stitch.def $(TILE_FINAL).def
@@ -134,7 +138,7 @@ $(FLAT)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 flat-timing: checks/flat_timing.tcl $(FLAT)/gokarna_dm.v $(FLAT)/dm_tile.v $(CHECK_TOP)/final.spef $(TILE_FINAL).spef
 	status=0; for scene in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${scene%:*}; corner=$${scene#*:}; log=$(FLAT)/$${mode}_$$corner.log; \
-	  FLAT_DIR=$(FLAT) TOP_SPEF=$(CHECK_TOP)/final.spef TILE_SPEF=$(TILE_FINAL).spef SDC_FILE=$(FLAT_SDC) \
+	  FLAT_DIR=$(FLAT) TOP_SPEF=$(CHECK_TOP)/final.spef TILE_SPEF=$(TILE_FINAL).spef SDC_FILE=$(FLAT_SDC) TILES=$(CHECK_TILES) \
 	    DM_MODE=$$mode CORNER=$$corner $(LAYOUT) $< > $$log 2>&1 || status=1; \
 	  grep -E '^(FIGURE|PASS|FAIL)' $$log || { tail -n 5 $$log; status=1; }; \
 	done; exit $$status

@@ -1,3 +1,8 @@
+// the top's scan chains: 16, or as many as the build gives
+`ifndef DM_CHAINS
+`define DM_CHAINS 16
+`endif
+
 `timescale 1ns/1ps
 
 module shift_tb;
@@ -5,8 +10,8 @@ module shift_tb;
   localparam real PERIOD_NS = 10.0;
 
   logic clk = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [`DM_CHAINS-1:0] scan_in = '0;
+  logic [`DM_CHAINS-1:0] scan_out;
   logic out_valid;
   logic [31:0] out_labels;
   logic [2:0] out_cand;
@@ -71,7 +76,7 @@ module shift_tb;
         $display("BENCH FAIL");
         $finish;
       end
-      scan_in = 16'($urandom);
+      scan_in = `DM_CHAINS'($urandom);
     end
     $display("BENCH PASS");
     $finish;

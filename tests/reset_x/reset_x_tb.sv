@@ -1,3 +1,8 @@
+// the top's scan chains: 16, or as many as the build gives
+`ifndef DM_CHAINS
+`define DM_CHAINS 16
+`endif
+
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -18,7 +23,7 @@ module reset_x_tb;
   logic        hreadyout;
   logic [31:0] hrdata;
   logic        hresp;
-  logic [15:0] scan_out;
+  logic [`DM_CHAINS-1:0] scan_out;
 
   int          errors = 0;
   bit          watching = 1'b0;
@@ -50,7 +55,7 @@ module reset_x_tb;
     .hrdata     (hrdata),
     .hresp      (hresp),
     .scan_en    (1'b0),
-    .scan_in    (16'd0),
+    .scan_in    (`DM_CHAINS'(0)),
     .scan_out   (scan_out)
   );
 
