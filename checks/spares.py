@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -300,6 +301,11 @@ def main():
                              "all for the sum over the islands (with kind islands for their number)")
     parser.add_argument("--budget", nargs=2, type=float, metavar=("CELLS", "UM2"),
                         help="most spare and tie cells, and their most area, that the level may carry")
+    parser.add_argument("--release-bits", metavar="PATTERN",
+                        help="instances of the release-bit wrappers (u_ahb.id_bit[*].u_id_bit): each must hold an AO21 "
+                             "u_gate with a TIEHI u_tiehi and a TIELO u_tielo beside it, A2 on one of the ties")
+    parser.add_argument("--beside", type=float, default=5.0, metavar="UM",
+                        help="farthest a release bit's tie may lie from its gate")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef or CELL_LEFS)
@@ -490,6 +496,54 @@ def main():
                    f"{worst[1].name} at {worst[0]:.2f} um from island {worst[2]}") if worst else ""
         report.check("distance", problems, passing)
 
+    # release bits: a gate and two ties of their own in each wrapper
+    bits = []
+    if arguments.release_bits:
+        problems = []
+        wrapper = re.compile(fnmatch.translate(arguments.release_bits + ".u_gate"))
+        gates = sorted(name for name in design.components if wrapper.match(name))
+        if not gates:
+            problems.append(f"no instance matches {arguments.release_bits}.u_gate")
+        for gate_name in gates:
+            prefix = gate_name[:-len("u_gate")]
+            cells = {role: design.components.get(prefix + role) for role in ("u_gate", "u_tiehi", "u_tielo")}
+            missing = [role for role, cell in cells.items() if cell is None]
+            if missing:
+                problems.append(f"{prefix[:-1]} lacks {', '.join(missing)}")
+                continue
+            gate, high, low = cells["u_gate"], cells["u_tiehi"], cells["u_tielo"]
+            for cell, family in ((gate, "ao21"), (high, "tiehi"), (low, "tielo")):
+                if not re.fullmatch(rf"{FAMILIES[family]}_ASAP7_75t_(R|L|SL)", cell.master):
+                    problems.append(f"{cell.name} is a {cell.master}, not of kind {family}")
+            if any(cell.at is None for cell in cells.values()):
+                problems.append(f"{prefix[:-1]} is not placed")
+                continue
+            if any(cell.master not in masters for cell in cells.values()):
+                raise CheckError(f"no LEF describes the cells of {prefix[:-1]}")
+            nets = {role: design.pin_nets.get((cell.name, masters[cell.master].outputs[0]))
+                    for role, cell in (("high", high), ("low", low))}
+            a2 = design.pin_nets.get((gate.name, "A2"))
+            value = {nets["high"]: 1, nets["low"]: 0}.get(a2) if a2 else None
+            if value is None:
+                problems.append(f"{gate.name} A2 is on {a2 or 'no net'}, neither tie's net")
+            for role, net in nets.items():
+                strangers = [f"{instance} {pin}" for instance, pin in design.nets.get(net, [])
+                             if instance not in (gate.name, high.name, low.name) or
+                             (instance == gate.name and pin != "A2")] if net else []
+                if strangers:
+                    problems.append(f"{prefix[:-1]} tie {role} reaches {', '.join(strangers[:3])}")
+            gx, gy = gate.centre(masters)
+            far = max(math.hypot(gx - x, gy - y) for x, y in (high.centre(masters), low.centre(masters)))
+            if far > arguments.beside:
+                problems.append(f"a tie of {prefix[:-1]} is {far:.2f} um from its gate, above {arguments.beside:g} um")
+            bits.append((prefix[:-1], value, cells, far))
+        values = "".join("?" if value is None else str(value) for _, value, _, _ in reversed(bits))
+        report.check("release bits", problems, f"{len(bits)} release bits, each an AO21 with a TIEHI and a TIELO "
+                     f"within {arguments.beside:g} um, A2 on a tie; bits {len(bits) - 1} to 0 read {values}")
+        for name, value, cells, far in bits:
+            print(f"spares: release bit {name}: {value} ({cells['u_gate'].master} A2 on "
+                  f"{'tiehi' if value else 'tielo'}), ties within {far:.2f} um")
+
     # map
     if arguments.map:
         with open(arguments.map, "w") as out:
@@ -517,7 +571,18 @@ def main():
                     out.write("\t".join([cell.name, island, cell.kind, cell.master] + place +
                                         [cell.orientation or "-", " ".join(inputs) or "-",
                                          " ".join(outputs) or "-"]) + "\n")
-        print(f"spares: map of {sum(len(members[island]) for island in islands)} cells written to {arguments.map}")
+            for name, value, cells, _ in bits:
+                for role, cell in cells.items():
+                    master = masters[cell.master]
+                    place = [f"{cell.at[0]:.3f}", f"{cell.at[1]:.3f}"] + [f"{v:.3f}" for v in cell.centre(masters)]
+                    inputs = [f"{pin}={design.pin_nets.get((cell.name, pin)) or 'open'}" for pin in master.inputs]
+                    outputs = [f"{pin}={design.pin_nets.get((cell.name, pin)) or 'open'}" for pin in master.outputs]
+                    kind = {"u_gate": f"release bit {value}", "u_tiehi": "tiehi", "u_tielo": "tielo"}[role]
+                    out.write("\t".join([cell.name, "id", kind, cell.master] + place +
+                                        [cell.orientation or "-", " ".join(inputs) or "-",
+                                         " ".join(outputs) or "-"]) + "\n")
+        print(f"spares: map of {sum(len(members[island]) for island in islands) + 3 * len(bits)} cells written to "
+              f"{arguments.map}")
 
     # summary
     by_kind = Counter(component.kind for component in spares.values())

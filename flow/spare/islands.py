@@ -30,7 +30,15 @@ def read_def(path):
         for port in ports:
             port_cells.setdefault(port.replace("\\", ""), []).extend(
                 inst.replace("\\", "") for inst, pin in pins if inst != "PIN")
-    return units, cells, port_cells
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    die = tuple(int(value) for value in die.groups()) if die else None
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    port_places = {}
+    for pin in re.finditer(r"^\s*-\s+(\S+)(.*?);", pins.group(1) if pins else "", re.S | re.M):
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pin.group(2))
+        if place and "USE SIGNAL" in pin.group(2):
+            port_places[pin.group(1).replace("\\", "")] = (int(place.group(1)), int(place.group(2)))
+    return units, cells, port_cells, port_places, die
 
 
 def read_sizes(lefs):
@@ -97,10 +105,14 @@ def main():
                         help="KIT=COUNT:PATTERN,... over the cells named by PATTERN or on ports named by port:PATTERN")
     parser.add_argument("--reach", type=float, default=6.0, help="um from the centre that a site may move")
     parser.add_argument("--window", type=float, default=3.0, help="half side of the square counted around a site, um")
+    parser.add_argument("--port-points", action="append", default=[], metavar="PATTERN",
+                        help="ports whose pins count as logic points of the islands over every logic cell, for the "
+                             "port buffers that come after global placement")
+    parser.add_argument("--port-inset", type=float, default=3.0, help="um from the die edge of a port's point")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    units, cells, port_cells = read_def(args.def_file)
+    units, cells, port_cells, port_places, die = read_def(args.def_file)
     sizes = read_sizes(args.lef)
     logic = {}
     for name, (master, x, y) in cells.items():
@@ -111,10 +123,22 @@ def main():
     if not logic:
         sys.exit("islands: no logic cell with a known size")
 
+    # a port's point lies where its buffer will go, inset from the die edge that the pin is on
+    inset = args.port_inset * units
+    ports = []
+    for port, (x, y) in sorted(port_places.items()):
+        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.port_points):
+            continue
+        left, bottom, right, top = die
+        x = min(max(x, left + inset), right - inset)
+        y = min(max(y, bottom + inset), top - inset)
+        ports.append((x, y))
+    if args.port_points and not ports:
+        sys.exit(f"islands: no placed port matches {' '.join(args.port_points)}")
     sites = []
     for spec in args.islands:
         kit, count = spec.split("=")
-        sites.append((kit, int(count), list(logic.values())))
+        sites.append((kit, int(count), list(logic.values()) + ports))
     for spec in args.region:
         head, patterns = spec.split(":", 1)
         kit, count = head.split("=")
@@ -136,8 +160,10 @@ def main():
         for kit, count, points in sites:
             centres, groups = cover(points, kmeans(sorted(points), count)[0])
             snapped = []
+            placeable = set(logic.values()) | set(ports)
             for (cx, cy), group in zip(centres, groups):
-                x, y = quiet_site(group or points, points, cx, cy, args.reach * units, args.window * units)
+                group = [p for p in group if p in placeable] or [p for p in points if p in placeable]
+                x, y = quiet_site(group, points, cx, cy, args.reach * units, args.window * units)
                 snapped.append((x, y))
                 out.write(f"{index:02d}\t{kit}\t{int(x)}\t{int(y)}\n")
                 print(f"island {index:02d} {kit}: {x / units:.1f} {y / units:.1f} um, {len(group)} cells nearest")

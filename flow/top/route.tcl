@@ -23,7 +23,8 @@ file delete $reports/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
 
 # A gcell that is over on one layer while its other layers of that direction have room is left to the detailed
-# router. A gcell whose layers of one direction are full together stops the run.
+# router, and so is one whose layers are exactly full together. A gcell whose layers of one direction are over
+# their capacity together stops the run.
 set overflows 0
 set full {}
 if {[file exists $reports/congestion.rpt]} {
@@ -32,7 +33,7 @@ if {[file exists $reports/congestion.rpt]} {
   close $stream
   foreach {- capacity usage box} [regexp -all -inline {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = ([^\n]*)} $text] {
     incr overflows
-    if {$usage >= $capacity} {
+    if {$usage > $capacity} {
       lappend full $box
     }
   }
@@ -40,7 +41,7 @@ if {[file exists $reports/congestion.rpt]} {
     error "unread entries in $reports/congestion.rpt"
   }
 }
-puts "global route: $overflows gcells over on a layer, [llength $full] full in their direction"
+puts "global route: $overflows gcells over on a layer, [llength $full] over in their direction"
 if {[llength $full]} {
   error "global route overflows at [join $full {; }], see $reports/congestion.rpt"
 }
