@@ -388,3 +388,4 @@ include id/id.mk
 include flow/spare/spare.mk
 include tests/gds/gds.mk
 include tests/spares/spares.mk
+include checks/hold_groups.mk
