@@ -389,3 +389,4 @@ include flow/spare/spare.mk
 include tests/gds/gds.mk
 include tests/spares/spares.mk
 include checks/hold_groups.mk
+include dm6/dm6.mk
