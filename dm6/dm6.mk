@@ -81,12 +81,26 @@ $(DM6)/place.odb: flow/top/place.tcl $(DM6)/global_place.odb $(DM6_SESSION)
 	$(call logged,$(dm6_env) $(LAYOUT) $<,$(DM6)/place.log)
 $(DM6)/stitch.odb: flow/top/stitch.tcl $(DM6)/place.odb $(SP_TILE)/final.def $(DM6_SESSION)
 	$(call logged,$(dm6_env) TILE_DEF=$(SP_TILE)/final.def $(LAYOUT) $<,$(DM6)/stitch.log)
+# Hold buffers, against release 1.4's 1,323 (runs/dm6-1.rst): each memory clock gate an ICGx8DC, which drives
+# the memory pin in a fraction of the smallest gate's delay; the write gates on the hclk tree's first net,
+# ahead of the registers and the hwdata budget that launch into them, and the read gates one buffer nearer the
+# root than their leaf, as in release 1.4, since the read data launch from the memory; two buffers in front of
+# each tile's clock pin, so that the tiles' outputs reach the top's registers later than those capture them;
+# and no padding at ends that meet the hold margin.
+DM6_MACRO_GATE_LEVEL := rclk=1 wclk=8
+DM6_MACRO_GATE_MASTER := ICGx8DC_ASAP7_75t_L
+DM6_TILE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
+DM6_HOLD_MISSED_ONLY := 1
+dm6_hold_env = $(if $(DM6_HOLD_MISSED_ONLY),HOLD_REPAIR_MISSED_ONLY=1)
+dm6_cts_env = $(dm6_hold_env) CTS_MACRO_GATE_LEVEL="$(DM6_MACRO_GATE_LEVEL)" \
+  $(if $(DM6_MACRO_GATE_MASTER),CTS_MACRO_GATE_MASTER=$(DM6_MACRO_GATE_MASTER)) \
+  $(if $(DM6_TILE_CLOCK_BUFFERS),TILE_CLOCK_BUFFERS="$(DM6_TILE_CLOCK_BUFFERS)")
 $(DM6)/cts.odb: flow/top/cts.tcl $(DM6)/stitch.odb $(DM6_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
-	$(call logged,$(dm6_env) CTS_MACRO_GATE_LEVEL=$(SP_MACRO_GATE_LEVEL) $(LAYOUT) $<,$(DM6)/cts.log)
+	$(call logged,$(dm6_env) $(dm6_cts_env) $(LAYOUT) $<,$(DM6)/cts.log)
 $(DM6)/route.odb: flow/top/route.tcl $(DM6)/cts.odb $(DM6_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
 	$(call logged,$(dm6_env) $(LAYOUT) $<,$(DM6)/route.log)
 $(DM6)/eco.odb: flow/top/eco.tcl $(DM6)/route.odb $(DM6_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
-	$(call logged,$(dm6_env) PORT_HOLD_MARGIN=$(SP_PORT_HOLD_MARGIN) REPAIR_SLEW_AFTER_HOLD=1 $(LAYOUT) $<,$(DM6)/eco.log)
+	$(call logged,$(dm6_env) $(dm6_hold_env) PORT_HOLD_MARGIN=$(SP_PORT_HOLD_MARGIN) REPAIR_SLEW_AFTER_HOLD=1 $(LAYOUT) $<,$(DM6)/eco.log)
 $(DM6)/final.odb: flow/top/finish.tcl $(DM6)/eco.odb $(SP_TILE)/final.gds $(DM6_SESSION)
 	$(call logged,$(dm6_env) KIT_VTS="$(SP_TOP_FILL_VTS)" TILE_GDS=$(SP_TILE)/final.gds $(LAYOUT) $<,$(DM6)/finish.log)
 $(DM6)/route.spef: $(DM6)/route.odb ;

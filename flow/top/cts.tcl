@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
       set term [[$driver getInst] findITerm CLK]
       set gated 1
     }
-    lappend sram_clocks $term [tree_port $term] $gated
+    lappend sram_clocks $term [tree_port $term] $gated $pin
     $term disconnect
   }
 }
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 # Each SRAM clock pin joins the register tree at the earliest leaf whose driver stands within 50 um of it, or
 # else at the nearest leaf. An early clock eases the SRAM's 50 ps of hold at its inputs, and its read data
 # have time to spare.
-foreach {term port gated} $sram_clocks {
+foreach {term port gated pin} $sram_clocks {
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -94,9 +94,18 @@ foreach {term port gated} $sram_clocks {
   lassign $leaf net distance arrival
 
   # A gate taken from a leaf clocks its SRAM a gate's delay after the registers there. CTS_MACRO_GATE_LEVEL
-  # takes it that many buffers nearer the root, short of the port's own net.
+  # takes it that many buffers nearer the root, short of the port's own net: one count for every gate, or a
+  # count for each memory pin (rclk=1 wclk=8).
   if {$gated && [info exists ::env(CTS_MACRO_GATE_LEVEL)]} {
-    for {set level 0} {$level < $::env(CTS_MACRO_GATE_LEVEL)} {incr level} {
+    set levels $::env(CTS_MACRO_GATE_LEVEL)
+    if {[string is integer -strict $levels]} {
+      set levels [list rclk=$levels wclk=$levels]
+    }
+    set count [lindex [lmap entry $levels {expr {[lindex [split $entry =] 0] eq $pin ? [lindex [split $entry =] 1] : [continue]}}] 0]
+    if {$count eq ""} {
+      error "CTS_MACRO_GATE_LEVEL $::env(CTS_MACRO_GATE_LEVEL) gives no count for $pin"
+    }
+    for {set level 0} {$level < $count} {incr level} {
       set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
       if {[llength [$upper getBTerms]]} break
       set net $upper
@@ -106,6 +115,35 @@ foreach {term port gated} $sram_clocks {
   $term connect $net
   puts [format "cts: %s/%s on %s, %.1f um from its driver, which the clock reaches at %.1f ps" \
     [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] [expr {double($distance) / $dbu}] $arrival]
+
+  # CTS_MACRO_GATE_MASTER: a gate that drives its memory pin in a fraction of the smallest gate's delay
+  if {$gated && [info exists ::env(CTS_MACRO_GATE_MASTER)]} {
+    set master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_MASTER)]
+    if {$master eq "NULL"} {
+      error "no cell $::env(CTS_MACRO_GATE_MASTER) for the memory clock gates"
+    }
+    [$term getInst] swapMaster $master
+    puts "cts: [[$term getInst] getName] is now a $::env(CTS_MACRO_GATE_MASTER)"
+  }
+}
+
+# TILE_CLOCK_BUFFERS: buffers in series in front of each tile's clock pin, inserted once the top's registers are
+# balanced against the tiles' views, so that the tiles launch later against the top's registers that capture
+# their outputs. The tiles' own inputs have the hold slack to give.
+if {[info exists ::env(TILE_CLOCK_BUFFERS)]} {
+  set spine_y [expr {[[$block getDieArea] yMax] / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dm_tile"} continue
+    set box [[$inst findITerm clk] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set y [expr {$y + ($spine_y / $dbu > $y ? 1.0 : -1.0)}]
+    foreach master $::env(TILE_CLOCK_BUFFERS) {
+      insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/clk] -location [list $x $y] \
+        -buffer_name tile_clock_delay -net_name tile_clock_delay
+    }
+  }
+  puts "cts: [llength $::env(TILE_CLOCK_BUFFERS)] buffers in front of each tile's clock pin"
 }
 
 # port budgets from the tree's mean arrival
@@ -119,7 +157,7 @@ report_scenes $reports/before_repair.rpt
 repair_clock_nets
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 
 detailed_placement
 check_placement -verbose

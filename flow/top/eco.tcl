@@ -33,7 +33,7 @@ if {[info exists ::env(PORT_HOLD_MARGIN)]} {
   set_mode func
   set_input_delay {*}$::at_clk -min [expr {-$::env(PORT_HOLD_MARGIN)}] [get_ports {in_valid in_index[*]}]
 }
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
 if {[info exists ::env(PORT_HOLD_MARGIN)]} {
   set_input_delay {*}$::at_clk -min 0 [get_ports {in_valid in_index[*]}]
 }
@@ -42,7 +42,7 @@ if {[info exists ::env(PORT_HOLD_MARGIN)]} {
 # limit. REPAIR_SLEW_AFTER_HOLD repairs slew and load once more, then hold at the same margin.
 if {[info exists ::env(REPAIR_SLEW_AFTER_HOLD)]} {
   repair_design
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
 }
 
 # only new and resized cells move, so that the rest of the routing stands

@@ -60,6 +60,7 @@ proc set_estimates {} {
 
 # the layout tool's own settings, which its make include names; they are kept in the database
 proc tool_settings {} {
+  set ::hold_repair_options {}
   if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
   }
