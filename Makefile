@@ -298,12 +298,14 @@ power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	@echo "PASS power-scripts: every case failed as expected"
 
 # every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks.
-# Release 1.0 comes first; then releases 1.1 and 1.2, release 1.3, and release 1.4 with its base, in streams
-# side by side, which share only what is built before them. After a change that moves a level's figures,
-# TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_, SP_, SE_SIGNOFF_FLAGS) renews
+# Release 1.0 comes first, then the base tile of release 1.4, which release 1.5 reuses; then releases 1.1 and
+# 1.2, release 1.3 followed by release 1.5, and the rest of release 1.4 with its base, in streams side by side,
+# which share only what is built before them. After a change that moves a level's figures,
+# TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_, SP_, SE_, DM6_SIGNOFF_FLAGS) renews
 # runs/signoff.csv.
 SIGNOFF_STREAMS ?= 3
-.PHONY: signoff release handoff signoff-1v1-1v2 signoff-1v4 release-1v0-1v1 release-1v2-1v3 release-1v4
+.PHONY: signoff release handoff signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4 release-1v0-1v1 release-1v2-1v3 \
+  release-1v4
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-handoff
@@ -313,19 +315,23 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
-	$(MAKE) eco top-views lp-src id-src
-	$(MAKE) -j$(SIGNOFF_STREAMS) signoff-1v1-1v2 lp-signoff signoff-1v4
+	$(MAKE) eco top-views lp-src id-src dm6-src $(SE)/synth/gokarna_dm.v
+	$(MAKE) spare-signoff-tile
+	$(MAKE) -j$(SIGNOFF_STREAMS) signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4
 	$(MAKE) lp-leakage
 signoff-1v1-1v2:
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
 	$(MAKE) grade-signoff
+signoff-1v3-1v5:
+	$(MAKE) lp-signoff
+	$(MAKE) dm6-all
 signoff-1v4:
-	$(MAKE) spare-signoff
+	$(MAKE) spare-signoff-top
 	$(MAKE) spare-eco-all
 
 # the release bars of every level on the build that make signoff left, each run compared with runs/signoff.csv,
-# in the same two streams
+# in three streams
 release:
 	$(MAKE) -j$(SIGNOFF_STREAMS) release-1v0-1v1 release-1v2-1v3 release-1v4
 release-1v0-1v1:
@@ -335,6 +341,7 @@ release-1v0-1v1:
 release-1v2-1v3:
 	$(MAKE) grade-release
 	$(MAKE) lp-release
+	$(MAKE) dm6-release
 release-1v4:
 	$(MAKE) spare-release
 	$(MAKE) spare-eco-release
@@ -379,6 +386,7 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	$(MAKE) lp-handoff
 	$(MAKE) spare-handoff
 	$(MAKE) spare-eco-handoff
+	$(MAKE) dm6-handoff
 
 # release 1.2, the 1200 MHz speed grade, and release 1.3, the power-recovered block; read last, since they take
 # the hand-off's definitions above

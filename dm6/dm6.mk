@@ -78,7 +78,7 @@ $(DM6)/global_place.odb: flow/top/global_place.tcl $(DM6)/scan_swap.odb $(DM6_SE
 	  $(LAYOUT) flow/spare/spares.tcl,$(DM6)/spares.log)
 	$(call logged,BUILD_DIR=$(DM6) KEEP_ANCHORS="$(DM6_ANCHORS)" $(LAYOUT) flow/spare/beside.tcl,$(DM6)/beside.log)
 $(DM6)/place.odb: flow/top/place.tcl $(DM6)/global_place.odb $(DM6_SESSION)
-	$(call logged,$(dm6_env) $(LAYOUT) $<,$(DM6)/place.log)
+	$(call logged,$(dm6_env) KEPT_OUTPUT_BUFFER=BUFx3_ASAP7_75t_SL $(LAYOUT) $<,$(DM6)/place.log)
 $(DM6)/stitch.odb: flow/top/stitch.tcl $(DM6)/place.odb $(SP_TILE)/final.def $(DM6_SESSION)
 	$(call logged,$(dm6_env) TILE_DEF=$(SP_TILE)/final.def $(LAYOUT) $<,$(DM6)/stitch.log)
 # Hold buffers, against release 1.4's 1,323 (runs/dm6-1.rst): each memory clock gate an ICGx8DC, which drives
@@ -149,3 +149,87 @@ dm6-bench-before: $(DM6_BEFORE)/applied
 	$(EXPECT) fail dm6-bench-before $(DM6_BEFORE)/expect.log 'check failed in id: read of 004 returned 000000ff, expected 0000003f' \
 	  $(ID_MAKE) id-run ID_RUN=id ID_RTL=$(ID_SRC) ID_TB=$(DM6_BEFORE) ID_OUT=$(DM6_BEFORE)/run
 	@echo "PASS dm6-bench-before: the id run fails on release 1.4 at its CAND_EN reset read as expected"
+
+# the project's checks on the derivative
+.PHONY: dm6-netlist dm6-chains dm6-vt dm6-budget dm6-spares dm6-checks dm6-views dm6-release dm6-handoff dm6-all
+
+# six tiles and scan ports of two per tile in the synthesized netlist; release 1.4's must fail
+dm6-netlist: $(DM6)/synth/gokarna_dm.v $(SE)/synth/gokarna_dm.v checks/netlist_shape.py
+	python3 checks/netlist_shape.py $< --top gokarna_dm --instances dm_tile 6 --port scan_in 12 --port scan_out 12
+	$(EXPECT) fail dm6-netlist-eight $(DM6)/netlist_eight.log 'FAIL netlist shape: 8 instances of dm_tile, 6 expected' \
+	  python3 checks/netlist_shape.py $(SE)/synth/gokarna_dm.v --top gokarna_dm --instances dm_tile 6 \
+	  --port scan_in 12 --port scan_out 12
+
+dm6-chains: $(DM6)/final.def $(SP_TILE)/final.def
+	python3 checks/chains.py $(DM6)/final.def --liberty $(SP_SS_LIBS) \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 12 --block dm_tile=$(SP_TILE)/final.def
+dm6-vt: $(DM6)/final.def $(SP_TILE)/final.def
+	python3 checks/vt_mix.py $(DM6)/final.def
+	python3 checks/vt_mix.py $(DM6)/final.def --block dm_tile=$(SP_TILE)/final.def
+
+# spare map with each release bit, the budget at placement, and a release bit whose tie was moved away
+DM6_BUDGET := 380 40
+DM6_RELEASE_BITS := u_ahb.id_bit*.u_id_bit
+dm6-budget: $(DM6)/place.def checks/spares.py
+	python3 checks/spares.py $(DM6)/place.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 \
+	  --release-bits "$(DM6_RELEASE_BITS)" --budget $(DM6_BUDGET)
+dm6-spares: $(DM6)/final.def checks/spares.py tests/spares/move_cell.py
+	python3 checks/spares.py $(DM6)/final.def $(addprefix --lef ,$(SP_MAP_LEFS)) --max-distance 40 \
+	  --release-bits "$(DM6_RELEASE_BITS)" --map $(DM6)/spares.tsv
+	python3 tests/spares/move_cell.py $(DM6)/final.def $(DM6)/release_bit_far.def \
+	  --cell 'u_ahb.id_bit\[1\].u_id_bit.u_tiehi' --at 200000 60000
+	$(EXPECT) fail dm6-release-bit-far $(DM6)/release_bit_far.log \
+	  'FAIL spares release bits: a tie of u_ahb.id_bit\[1\].u_id_bit is [0-9.]+ um from its gate' \
+	  python3 checks/spares.py $(DM6)/release_bit_far.def $(addprefix --lef ,$(SP_MAP_LEFS)) \
+	  --release-bits "$(DM6_RELEASE_BITS)"
+
+# the checks of the top on this build's layout, the base tile, the derivative's sources and bench, with its
+# placement table, tile count and chain count
+DM6_CHECKS = CHECK_TOP=$(DM6) CHECK_SDC=sdc/gokarna_dm.sdc TILE_FINAL=$(SP_TILE)/final \
+  TILE_VIEWS=$(SP_VIEWS) FLAT=$(DM6)/flat POWER=$(DM6)/power POWER_PERIOD=1 \
+  CROSSINGS=$(DM6)/crossings PORTS=$(DM6)/ports RESET_X=$(DM6)/reset_x \
+  RESET_X_RTL="$(patsubst rtl/%,$(DM6_SRC)/rtl/%,$(DESIGN_RTL)) $(DM6_SRC)/rtl/dm_id_bit.sv" \
+  BENCH="$(DM6_BENCH)" KIT_VTS="$(SP_VTS)" CHECK_PLACEMENT=$(DM6_PLACEMENT) CHECK_TILES=6 \
+  BENCH_DEFINES=-DDM_CHAINS=12
+dm6-checks: $(DM6_SRC)/applied
+	$(MAKE) dm6-netlist dm6-chains dm6-vt dm6-budget dm6-spares
+	$(MAKE) check-floorplan clock-crossings port-timing flat-timing reset-x $(DM6_CHECKS)
+	$(EXPECT) fail dm6-floorplan-eight $(DM6)/floorplan_eight.log 'FAIL tile orientation: .*wrong: .*u_tile_3' \
+	  python3 flow/check_floorplan.py --top $(DM6)/final.def --tile $(SP_TILE)/final.def \
+	  --tile-lef $(SP_VIEWS)/dm_tile.lef --placement flow/top/tiles.tsv
+	$(MAKE) power-ratios shift-power $(DM6_CHECKS)
+	$(MAKE) hold-groups HOLD_TOP=$(DM6) HOLD_VIEWS=$(SP_VIEWS) HOLD_VTS="$(SP_VTS)"
+
+# timing views and abstract of the derivative's top, each corner in a session of its own
+$(DM6)/views/gokarna_dm.lef: $(DM6)/views/gokarna_dm_SS.lib ;
+$(DM6)/views/gokarna_dm_%.lib: flow/top/views.tcl $(DM6)/final.odb $(DM6)/final.spef $(DM6_SESSION)
+	mkdir -p $(@D)
+	$(call logged,$(dm6_env) CORNER=$* TIMING_VIEWS=1 $(LAYOUT) $<,$(@D)/views_$*.log)
+	sed -i '1{/generated-by:/d}' $@ $(if $(filter SS,$*),$(@D)/gokarna_dm.lef)
+dm6-views: $(DM6)/views/gokarna_dm.lef $(DM6)/views/gokarna_dm_SS.lib $(DM6)/views/gokarna_dm_TT.lib \
+  $(DM6)/views/gokarna_dm_FF.lib
+
+# from RTL to the derivative's sign-off, checks and views; DM6_SIGNOFF_FLAGS=--record renews its rows of
+# runs/signoff.csv
+dm6-all:
+	$(MAKE) dm6-final
+	$(MAKE) dm6-signoff
+	$(MAKE) dm6-checks
+	$(MAKE) dm6-views
+dm6-release:
+	$(MAKE) dm6-signoff DM6_SIGNOFF_FLAGS=--release DM6_SIGNOFF_OUT=$(DM6)/signoff-release
+
+# hand-off of release 1.5: the derivative's top with the base tile's views beside it, as in release 1.4's base
+DM6_HANDOFF := build/handoff-1.5
+DM6_TOP_HANDOFF := $(DM6)/final.gds $(DM6)/flat/gokarna_dm.v $(DM6)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
+dm6-handoff: dm6-views dm6-spares $(call handoff_signoff,$(DM6_SIGNOFF_OUT))
+	test -f $(SP_HANDOFF)/SHA256SUMS || $(MAKE) spare-handoff
+	$(MAKE) $(DM6)/flat/gokarna_dm.v $(DM6_CHECKS)
+	rm -rf $(DM6_HANDOFF)
+	mkdir -p $(DM6_HANDOFF)
+	cp -r $(SP_HANDOFF)/dm_tile $(DM6_HANDOFF)/
+	$(call handoff_copy,$(DM6_SIGNOFF_OUT),$(DM6_HANDOFF)/gokarna_dm,$(DM6_TOP_HANDOFF))
+	cp $(DM6)/views/gokarna_dm_*.lib $(DM6_HANDOFF)/gokarna_dm/lib/
+	cp $(DM6)/spares.tsv $(DM6_HANDOFF)/gokarna_dm/spares.tsv
+	cd $(DM6_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(DM6_HANDOFF)/SHA256SUMS) files of release 1.5 in $(DM6_HANDOFF)"

@@ -67,6 +67,12 @@ step spare-tile-function signoff run signoff/dm_tile_spare.toml --only lock,desi
 step spare-top-function signoff run signoff/gokarna_dm_spare.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_spare-function" &
 step spare-eco-function signoff run signoff/gokarna_dm_spare_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_spare-eco-function" &
 
+# release 1.5: the six-candidate patches still apply, the patched bench fails on release 1.4 as it must, and
+# the function checks of the derivative's top
+step dm6-src make dm6-src dm6-bench-before
+report dm6-src
+step dm6-function signoff run signoff/gokarna_dm6.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm6-function" &
+
 # the benches at other clock ratios, and the faulty copies that they must catch
 step clock-ratios make clock-ratios
 report clock-ratios
@@ -77,8 +83,9 @@ report clock-ratios-faults
 step link-sweep make link-sweep link-sweep-faults
 report link-sweep
 
-# the six-candidate top's selection against the model, with stand-in tiles, and the faulty pairing it must catch
-step select6 make select6 select6-faults
+# the six-candidate top's selection against the model, on release 1.5's sources with stand-in tiles, and the
+# faulty pairing it must catch
+step select6 make select6 select6-faults SELECT6_SRC=build/top_dm6/src
 report select6
 
 # release 1.3's link with its feeder under a compute reset swept over each handshake, and the faulty links it
@@ -133,6 +140,15 @@ report spare-top-early
 step spare-checks make spares-check-scripts spare-budget
 report spare-checks
 
+# release 1.5: the derivative's top through placement on the base tile's views, six tiles and twelve scan
+# ports in its netlist, its early sign-off, and its spare budget with the release bits
+step dm6-top-flow make build/top_dm6/place.odb build/top_dm6/place.def dm6-netlist
+report dm6-top-flow
+step dm6-top-early signoff run signoff/gokarna_dm6.toml --early build/top_dm6/place.def -j "$THREADS" --out "$logs/gokarna_dm6-early"
+report dm6-top-early
+step dm6-budget make dm6-budget
+report dm6-budget
+
 # floorplan and scan targets of the placed design, and the project's own checks
 step floorplan make check-floorplan-ci
 report floorplan
@@ -152,6 +168,7 @@ report lp-top-function
 report spare-tile-function
 report spare-top-function
 report spare-eco-function
+report dm6-function
 
 [ "${#missed[@]}" -eq 0 ] || echo "missed: ${missed[*]}"
 echo "$passed passed, $failed failed"

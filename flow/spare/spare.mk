@@ -166,6 +166,7 @@ spare-top-views: $(SP_TOP)/views/gokarna_dm.lef $(SP_TOP)/views/gokarna_dm_SS.li
 
 # the project's checks on the base
 .PHONY: spare-tile-checks spare-tile-scan-flush spare-tile-equiv spare-top-chains spare-vt spare-checks spare-footprint spare-signoff \
+  spare-signoff-tile spare-signoff-top \
   spare-release spare-handoff
 
 # gating share, Vt mix and chains of the placed tile, its chains flushed at 100 MHz, and its netlist after
@@ -223,9 +224,13 @@ spare-footprint: $(SP_TILE)/views/dm_tile.lef $(SP_TOP)/views/gokarna_dm.lef $(T
 # both levels from RTL to GDS, the tile's views, both whole sign-offs, the project's checks and the footprint;
 # SP_SIGNOFF_FLAGS=--record renews the build's rows of runs/signoff.csv
 spare-signoff:
+	$(MAKE) spare-signoff-tile
+	$(MAKE) spare-signoff-top
+spare-signoff-tile:
 	$(MAKE) spare-tile-final
 	$(MAKE) spare-tile-views spare-tile-handoff
 	$(MAKE) spare-tile-signoff
+spare-signoff-top:
 	$(MAKE) spare-top-final
 	$(MAKE) spare-top-signoff
 	$(MAKE) spare-checks spare-maps spare-budget
