@@ -21,3 +21,6 @@ labels chosen among eight candidate compositions.
      - review findings, fixes and the runs that cover them
    * - ``integration.rst``
      - notes for chip integration and the hand-off views
+   * - ``releases.rst``
+     - what each release changed, its figures, the hand-off folders, the
+       commands, and the open items and known weaknesses
