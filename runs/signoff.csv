@@ -87,6 +87,24 @@ gokarna_dm-eco,setup_slack_ns,0.099731
 gokarna_dm-eco,synth_cells,1851
 gokarna_dm-eco,timed_endpoints,4458
 gokarna_dm-eco,wire_length_um,102921
+gokarna_dm6,bench_latency_cycles,49
+gokarna_dm6,bench_load_from_ns,221
+gokarna_dm6,bench_load_to_ns,3223
+gokarna_dm6,bench_throughput_pct,100
+gokarna_dm6,cell_area_um2,445.069
+gokarna_dm6,core_area_um2,46949.9
+gokarna_dm6,die_area_um2,47354.7
+gokarna_dm6,excepted_endpoints,548
+gokarna_dm6,exceptions,23
+gokarna_dm6,hold_slack_ns,0.007141
+gokarna_dm6,latency_spread_cycles,0
+gokarna_dm6,max_delays_ns,11
+gokarna_dm6,period_ns,1
+gokarna_dm6,power_mw,75.1443
+gokarna_dm6,setup_slack_ns,0.108734
+gokarna_dm6,synth_cells,1782
+gokarna_dm6,timed_endpoints,4090
+gokarna_dm6,wire_length_um,73586.8
 gokarna_dm_1200,bench_latency_cycles,49
 gokarna_dm_1200,bench_load_from_ns,210
 gokarna_dm_1200,bench_load_to_ns,2714
