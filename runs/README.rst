@@ -282,6 +282,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - as ``signoff-clean-6``
+   * - ``dm6-1``
+     - release 1.5: six-candidate top on the base tile, hold buffers by group, seven layouts of the tree and hold settings (1,523 to 220 buffers), sign-off with ``--record`` OPEN on the mutants goal alone (75.144 mW, 47,354.7 um2)
+     - +108.7
+     - 0
+     - +7.1
+     - 0 over capacity
+     - 0
+     - 445.1 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
