@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, and
 each finding came with a concrete failing case. Findings R1 to R11 are from
 that review. A second review of the revised reset and crossing design gave S1
-to S4, and the plan of release 1.4 (spare cells and the ``ID`` register) gave
-T1 to T5. The last column names the testbench run, script or sign-off item that
+to S4, the plan of release 1.4 (spare cells and the ``ID`` register) gave
+T1 to T5, and the plan of release 1.5 (six candidates in a shorter outline)
+gave R17 to R21. The last column names the testbench run, script or sign-off item that
 exercises each case. It records where a case is covered, not a result.
 
 .. list-table::
@@ -201,3 +202,59 @@ exercises each case. It records where a case is covered, not a result.
      - the id run, also run at the end of the ahb run since sign-off takes at
        most twelve runs; it fails on release 1.3 with ERROR at 0x014
        (``make id-bench-before``) and passes with ``id/rtl.patch``
+   * - R17
+     - Pairing column c as tiles c and c + 3 breaks the frozen selection, which
+       keeps only the top bit of a column's candidate number and rebuilds it
+       as {bit, c}: candidate 3 in column 0 leaves as 0, and 4 and 5 as 5 and 6.
+     - high
+     - The selection RTL stays as frozen (logical columns (0, 4), (1, 5), 2 and
+       3), and the floorplan follows it: upper row tiles 0, 1, 2, lower row
+       tiles 4, 5, 3, so physical column 2 holds logical columns 2 and 3.
+     - ``make select6`` on release 1.5's sources (every enable mask with equal
+       energies on every pair of tiles, against the model) and
+       ``make select6-faults`` (c + 3 pairing must fail), both in CI; the
+       patched bench on the derivative's netlists at sign-off
+   * - R18
+     - Nothing passes ``CANDIDATES`` 6 to synthesis, equivalence or the bench,
+       and the sign-off bench may not override parameters, so every tool
+       elaborates eight tiles.
+     - high
+     - ``dm6/rtl.patch`` sets the top's default ``CANDIDATES`` to 6, and
+       ``dm6/bench.patch`` sets the bench's own count to match.
+     - ``make dm6-netlist`` (six ``dm_tile`` instances and 12 scan ports in the
+       synthesized netlist, release 1.4's must fail); the bench's CAND_EN
+       reset read of 0x3F, which fails on release 1.4 (``make dm6-bench-before``)
+   * - R19
+     - The floorplan took min(4, tiles) columns and put tiles 4 and 5 under 0
+       and 1, the scan-pin script placed chains 2c, 2c + 1, 2c + 8 and 2c + 9
+       over column c, and the floorplan check expected two rows of four and 16
+       chains.
+     - high
+     - One placement table (tile, row, column) read by the floorplan, grid and
+       scan-pin scripts and by the floorplan check (``dm6/tiles.tsv``,
+       ``flow/top/tiles.tsv`` for eight tiles); columns from the table, chains
+       from the ``scan_out`` ports.
+     - the floorplan check on the derivative's final DEF, and its failure with
+       the eight-tile table (``make dm6-checks``); the die-area goal of
+       ``gokarna_dm6``; byte-equal DEF and SPEF of releases 1.0 to 1.4 in the
+       clean run
+   * - R20
+     - The tops' power file was made from release 1.0's grid on the 496.584 um
+       die, so 320 of its 1,440 feed points lie east of the derivative's
+       374.760 um die.
+     - medium
+     - A bump file of the derivative's own (``signoff/gokarna_dm6.power.toml``,
+       ``make dm6-bumps``), made from its own grid; the eight-candidate
+       releases keep theirs.
+     - sign-off's IR check of ``gokarna_dm6`` on its own feed points; the
+       record of releases 1.0 to 1.4 unchanged
+   * - R21
+     - In a synthesized top the ``ID`` constant folds, so release bits that
+       read 0 get no gate and the metal-only change of a release bit fails.
+     - medium
+     - Each release bit is an AO21 of the kit with a TIEHI and a TIELO of its
+       own (``dm_id_bit``), kept through synthesis, don't-touch from the
+       floorplan on, with its ties placed beside the gate.
+     - the spare map of the derivative's top (``make dm6-spares``: each bit's
+       gate, both ties, its value, a tie moved away must fail); the structure
+       check of its sign-off

@@ -1072,3 +1072,119 @@ change puts an OR2 on the error decode, an AND2 on the read enable and an AO21
 on each read-data bit that can read 1, and its address decode runs beside the
 existing one. It spent 65 ps of the ``hclk`` reserve and 69.5 ps at the
 outputs (``runs/spare-1.rst``), so one more change of its size fits.
+
+Six-candidate derivative
+------------------------
+
+Release 1.5 (``gokarna_dm6``) is release 1.4 built with ``CANDIDATES`` = 6 for
+the DSP's lower line-rate products, which want the matcher at less area and
+power and accept less shaping gain. Six is the smallest count that the
+requirements allow. The block keeps one result per ``clk`` cycle, the latency
+of 49 cycles, both clocks, the modes and every timing, Vt, gating, power-ratio,
+IR, layer and scan limit of release 1.4. Only the outline and the full-load
+power goal change, and both scale with the tiles.
+
+Reuse. The tile is the hard macro of release 1.4's base, signed off as
+``dm_tile_spare``, unchanged: its LEF and Liberty views are those in
+``views/spare``, and its GDS, stitched DEF and sign-off report are read from
+``build/tile_spare``, so every derivative target that reads them depends on
+the base tile's build. The derivative does no tile work, and each tile keeps
+its two chains, its 204 spares and its pins.
+
+Function. Release 1.4's sources (``eco/``, ``lp/`` and ``id/`` patches) take
+``dm6/rtl.patch``, which sets the top's default ``CANDIDATES`` to 6, since
+synthesis, equivalence and the sign-off bench all elaborate the default. The
+selection stays as frozen. It pairs logical column c as tiles c and c + 4, so
+at six candidates columns 0 and 1 hold tiles (0, 4) and (1, 5) and columns 2
+and 3 hold tiles 2 and 3 alone, and each column rebuilds a correct candidate
+number from its top bit. The floorplan follows the logical columns, with
+physical column 2 holding logical columns 2 and 3. ``ID`` reads 0x444D0615.
+
+Floorplan. The bay, column pitch, channels and spine of release 1.0, with three
+columns. Tiles are placed from ``dm6/tiles.tsv``, which the floorplan, grid,
+scan-pin placement and floorplan check all read.
+
+=====  =====  ======  ===========
+tile   row    column  orientation
+=====  =====  ======  ===========
+0      upper  0       R0
+1      upper  1       R0
+2      upper  2       R0
+4      lower  0       MX
+5      lower  1       MX
+3      lower  2       MX
+=====  =====  ======  ===========
+
+The width is the bay (19.440 um), three tiles of 111.672 um and two channels of
+10.152 um, 374.760 um, and the height is two tiles of 57.240 um and the
+11.880 um spine, 126.360 um, for 47,354.7 um2, 75.5% of release 1.0's die. The
+outline is set here and does not grow. The pin sides are those of release 1.0.
+The scan pins sit over each column for the chains of its two tiles.
+
+Scan. The scan ports are sized two per tile (``scan_in[11:0]``,
+``scan_out[11:0]``). Sixteen ports would leave chains 12 to 15 with a lockup
+and top flops only, far from the tile chains of 2,069 and 2,070 flops. With 563
+top flops over 12 chains each chain takes about 47 of them, so the chains come
+to about 2,117 flops, and chain 0, which carries the 103 ``hclk`` flops behind
+their lockup, to about 2,173, a spread near 3% against the 5% limit.
+
+Grid and bumps. Release 1.0's grid, whose straps start at the same offsets from
+the west edge, is drawn over the shorter die. The derivative has a bump file of
+its own (``signoff/gokarna_dm6.power.toml``, written by ``make dm6-bumps`` from
+its own grid), with each rail at 50 um pitch and VDD through the die centre, so
+that no feed point lies off the die. The eight-candidate releases keep theirs.
+The top's drop limit stays 1.5%, with each tile at its own run's power and
+1.5 mW for each memory.
+
+Clocks and hold. ``clk`` and ``hclk`` are those of release 1.4, each memory
+port behind a clock gate of its own. Release 1.4's top carries 1,323 hold
+buffers against 577 in release 1.1, counted by endpoint group with
+``make hold-groups``. Two groups hold most of them, each with a cause in the
+clocks. The top's registers behind the tiles' outputs take 518 buffers,
+because the base tile's views spread their internal clock over 34 ps at FF
+against 13 ps in release 1.0's, and the top's registers, balanced against the
+views' insertion at SS, capture 162 ps after the tile's clock pin at FF while
+the tile's clock-to-output is 158 ps. The memories' write ports take 405,
+because the smallest ICG drives the memory's clock pin in 150 ps at SS, so
+``wclk`` comes 127 ps after the reference of the ``hwdata`` budget against the
+memory's 50 ps hold. The derivative therefore gives each memory gate the drive
+of an ICGx8DC (20 to 30 ps). It attaches each write gate to the first net of
+the ``hclk`` tree, ahead of the registers and the input budget that launch into
+the write port, and each read gate one buffer nearer the root than its leaf as
+in release 1.4, because the memory itself launches the read data into the
+feeder's flops. Two BUFx4 in front of each tile's clock pin, inserted once the
+tree stands, delay the tiles by about 26 ps at FF against the registers that
+capture their outputs. This is paid from the tiles' input hold (+67 ps at FF)
+and their output setup (+171 ps at SS). Hold repair keeps its margins (10 ps
+after the tree, 8 ps on the extraction, 20 ps more on the index inputs) and
+adds no padding at ends that meet them. What remains is inherent to the
+budgets: the memory's 50 ps hold against ``hwdata`` and against the feeder's
+address flops, the index inputs' margin for the flat check, and chain
+neighbours on different branches.
+
+Spares. The top carries the kit of release 1.4's base. The spine has 12
+islands over 355 um of spine and bay, against 16 over 477 um, placed by the
+same method, with the pins of the index and result ports counted as points so
+that the port buffers placed after global placement lie within 40 um. The
+register block keeps its 6 islands of the register kit. The decode, read-data
+and AHB-Lite paths keep the reserves of release 1.4's base. With 12 spine
+islands of 18 cells and 6 register islands of 23, the kits come to 354 cells
+and 31.8 um2. The budget, checked at placement, is at most 380 cells and
+40 um2.
+
+Release bits. A synthesized constant leaves no gate, so each of the eight
+release bits of ``ID`` is an AO21 of the kit (``dm_id_bit``) whose A2 is on
+one of two ties of its own, a TIEHI and a TIELO, with its other inputs the
+``ID`` read enable and the read-data bit of the other registers. The three
+cells are kept through synthesis and are don't-touch from the floorplan on,
+with their tie nets, and after global placement the ties are moved beside
+their gate. A metal-only change sets a bit by moving A2 to the other tie. The
+spare map lists each bit's gate and ties.
+
+Budgets. Die area at most 47,354.7 um2. Full-load power at TT on the workload
+run at most 80.2 mW, 75% of release 1.3's goal of 107.0 mW. Six tiles at
+11.692 mW and the top's own cells (5.6 mW in release 1.4) give about 75.8 mW.
+The top measured 4,507 placed cells with its spares in release 1.4, so the
+derivative's top is expected near 4,300, against the requirements' estimate of
+12,000 (ceiling 24,000), and the whole block near 6 x 23,220 + 4,300 = 143,600
+placed cells.
