@@ -229,6 +229,71 @@ buffer or a resized cell cannot be made this way.
      - release 1.0's pins, 49 cycles
      - the same
 
+Release 1.5, six candidates
+---------------------------
+
+Release 1.5 is release 1.4 with six candidates in a shorter outline
+(``gokarna_dm6``). A chip takes release 1.4's base tile unchanged (``views/spare``
+and its GDS) with the derivative's top. Clocks, modes, resets, the register map,
+the index and result ports and the latency are those of release 1.4, and so are
+the pin sides. Figures below come from the working build of ``runs/dm6-1.rst``.
+
+.. list-table:: What release 1.5 changes against release 1.4
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - outline
+     - 496.584 x 126.360 um, eight tiles
+     - 374.760 x 126.360 um (47,354.7 um2), six tiles in two rows of three
+   * - pin places
+     - index at the west edge and results at the east edge at the spine,
+       AHB-Lite above the bay, scan over four columns
+     - the same sides and layers; the result pins move west with the east edge,
+       the scan pins lie over three columns
+   * - scan
+     - 16 chains, 2,100 to 2,173 flops
+     - 12 chains (``scan_in[11:0]``, ``scan_out[11:0]``), 2,111 to 2,173 flops
+   * - ``ID``, ``CAND_EN``
+     - 0x444D0014; ``CAND_EN`` 8 bits, reset 0xFF
+     - 0x444D0615, the candidate count in bits 15:8; ``CAND_EN`` bits 6 and 7
+       read 0, reset 0x3F
+   * - power at full load, TT
+     - 99.16 mW (tiles 8 x 11.69)
+     - 75.14 mW (tiles 6 x 11.69)
+   * - ``out_valid`` clock to output in the Liberty views, SS, TT, FF
+     - 656, 490 and 396 ps
+     - 631, 467 and 370 ps
+   * - ports at SS, setup slack
+     - index +229.8, results +194.9, AHB-Lite +313.5 and +77.2 ps
+     - index +263.1, results +242.9, AHB-Lite +588.5 and +324.8 ps
+   * - hold at FF, top's sign-off
+     - +12.2 ps
+     - +7.1 ps
+   * - hold buffers at the top
+     - 1,323
+     - 219
+   * - static IR drop at the top
+     - 0.95% on release 1.0's bumps
+     - 0.91% on its own bumps (``signoff/gokarna_dm6.power.toml``)
+   * - spares at the top
+     - 426 spare and tie cells in 22 islands
+     - 354 in 18 islands, and the eight release bits of ``ID`` each an AO21
+       with its own TIEHI and TIELO
+   * - clocks, budgets, latency
+     - ``clk`` 1.0 GHz, ``hclk`` 500 MHz, 49 cycles
+     - the same
+
+Each memory clock gate is an ICGx8DC, the write gates on the first net of the
+``hclk`` tree, and each tile's clock pin is behind two buffers of the top's, so
+the top's Liberty views show the tiles' inputs and outputs against a clock
+about 26 ps later at FF than release 1.4's tree would give them. The release
+bits can be changed by a metal-only change as in release 1.4: the spare map
+(``spares.tsv``) lists each bit's gate, its value and both ties, and moving the
+gate's A2 to the other tie changes the bit.
+
 Clocks
 ------
 
@@ -525,9 +590,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.1 under ``build/handoff/``, one
-folder a level, those of release 1.0 under ``build/handoff-1.0/`` and those of
-release 1.2, the 1200 MHz grade, under ``build/handoff-1.2/``, from the build
-that ``make signoff`` leaves. The grade's folder holds the same files for its own
+folder a level, those of release 1.0 under ``build/handoff-1.0/``, release 1.2,
+the 1200 MHz grade, under ``build/handoff-1.2/``, release 1.3 under
+``build/handoff-1.3/``, the base of release 1.4 under ``build/handoff-1.4-base/``,
+release 1.4 under ``build/handoff-1.4/`` and release 1.5 under
+``build/handoff-1.5/``, from the build that ``make signoff`` leaves. The
+hand-offs of release 1.4, its base and release 1.5 add each level's spare map,
+release 1.4's the list of the masks that its ECO changed, and release 1.5's
+holds the base tile of release 1.4 beside its own top. The grade's folder holds the same files for its own
 tile and top, with ``dm_tile_1200.sdc`` and ``gokarna_dm_1200.sdc`` as the
 source constraints (``runs/release-4.rst``: 32 files). The top of release 1.1 is the ECO top, and
 its tile is the tile of release 1.0. It reads the extraction and the
