@@ -422,6 +422,106 @@ hold buffers stay at release 1.3's count. The two corrections of
 memories' inputs and the top's flops as in release 1.3. The attempts and their
 figures are in `runs/spare-1.rst <../runs/spare-1.rst>`__.
 
+Release 1.5, six candidates
+---------------------------
+
+Release 1.5 is release 1.4 with six candidates (``CANDIDATES`` = 6) for the
+DSP's lower line-rate products, on release 1.4's base tile reused unchanged as
+a hard macro, in a top of two rows of three tiles, 374.760 x 126.360 um
+(`plan.rst <plan.rst>`__, Six-candidate derivative). It is signed off as
+``gokarna_dm6`` (`signoff/gokarna_dm6.toml <../signoff/gokarna_dm6.toml>`__,
+``make dm6-all``, in ``build/top_dm6``) with every limit and goal of
+``gokarna_dm_spare`` but the outline and the full-load power goal, which are
+47,354.7 um2 and 80.2 mW. Releases 1.0 to 1.4 keep their configurations,
+builds and figures. Figures are from the working build of `runs/dm6-1.rst
+<../runs/dm6-1.rst>`__.
+
+.. figure:: images/gokarna_dm6.png
+   :alt: gokarna_dm, release 1.5, routed
+
+   gokarna_dm, release 1.5, routed
+
+Specification first (`interface.rst <interface.rst>`__, Six-candidate
+derivative), then the bench patch (``dm6/bench.patch``: the bench's own count,
+the scan ports' width and ``ID`` 0x444D0615), then the RTL patch
+(``dm6/rtl.patch``: the default ``CANDIDATES`` 6, scan ports two per tile, the
+``ID`` value with each release bit an AO21 of the kit between two ties of its
+own). The selection RTL is as frozen, so the floorplan places tiles 0, 1, 2 in
+the upper row and 4, 5, 3 in the lower, from ``dm6/tiles.tsv``, which the
+floorplan, grid and scan-pin scripts and the floorplan check read.
+``make select6`` tests the top's selection with stand-in tiles against the
+model over every enable mask with equal energies on every pair of tiles, and
+fails on a column pairing of c and c + 3.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4 (base)
+     - release 1.5
+   * - die area
+     - 62,748.4 um2
+     - 47,354.7 um2
+   * - power at TT, workload run
+     - 99.163 mW
+     - 75.144 mW
+   * - setup at SS, hold at FF, top
+     - +72.0, +12.2 ps
+     - +108.7, +7.1 ps
+   * - flat timing, setup at SS and hold at FF
+     - +39.7, +8.1 ps
+     - +39.7, +8.1 ps over six tiles
+   * - ``hclk`` paths, setup at SS and FF (AHB-Lite outputs included)
+     - +146.7, +529.6 ps
+     - +324.8, +615.1 ps
+   * - ``hclk`` paths, hold at SS and FF
+     - +40.6, +15.2 ps
+     - +28.9, +8.5 ps
+   * - ports at SS: index, results, AHB-Lite in and out
+     - +229.8, +194.9, +313.5, +146.7 ps
+     - +263.1, +242.9, +588.5, +324.8 ps
+   * - hold buffers
+     - 1,323
+     - 219
+   * - top's placed cells; spare and tie cells
+     - 4,507; 426 (38.2 um2)
+     - 3,189; 354 (31.8 um2)
+   * - SLVT share: top, block
+     - 3.6%, 9.6%
+     - 2.4%, 9.6%
+   * - idle and quarter-load power
+     - 4.3%, 30.3%
+     - 4.4%, 29.9%
+   * - shift power
+     - 15.5%
+     - 15.4%
+   * - static IR drop at the top
+     - 0.95%
+     - 0.91%, on its own bumps
+   * - scan chains
+     - 16, 2,100 to 2,173 flops (3.48%)
+     - 12, 2,111 to 2,173 flops (2.94%)
+   * - latency, throughput, coverage
+     - 49 cycles, 100%, 100%
+     - the same
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20 (open)
+
+Hold buffers. ``make hold-groups`` counted release 1.4's 1,323 by endpoint
+group. The top's registers behind the tiles' outputs took 518, because the base
+tile's views spread its clock more than release 1.0's and the top's registers
+capture after the tile's outputs change at FF, and most of them were the hold
+repair's padding of ends that pass narrowly. The memories' write ports took
+405, because the smallest clock gate drove the memory's clock pin late. The
+derivative gives each memory gate the drive of an ICGx8DC, takes each write gate
+to the first net of the ``hclk`` tree, puts two buffers in front of each tile's
+clock pin once the tree stands, and pads no end that meets its hold margin. The
+count came to 219 against 577 in release 1.1. The rest answer the memory's
+50 ps hold against ``hwdata`` and the feeder's address flops, the index inputs'
+margin for the flat check, and scan neighbours on different branches.
+
 Release commits
 ---------------
 
@@ -454,8 +554,8 @@ fifth, and the figures of the README and of this document come from it.
 Hand-off views
 --------------
 
-``make handoff`` writes six folders, one for each release and one for the base
-of release 1.4:
+``make handoff`` writes seven folders, one for each release and one for the
+base of release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +575,8 @@ of release 1.4:
      - the base of release 1.4
    * - ``build/handoff-1.4/``
      - release 1.4, the ECO top with the base's tile
+   * - ``build/handoff-1.5/``
+     - release 1.5, the six-candidate top with the base's tile
 
 Each folder holds, for each level, the GDS, the LEF abstract, Liberty views at
 SS, TT and FF (each written in a session of its own with no port drivers), the
@@ -482,7 +584,8 @@ routed netlist with its scan flops and lockups, and the SPEF and the effective
 SDC of each mode and corner that sign-off read, with a ``SHA256SUMS`` manifest.
 ``build/handoff/changed-from-1.0.txt`` lists the files that release 1.1 changed:
 the top's GDS, netlist, three Liberty views and three extractions. The hand-offs
-of release 1.4 and its base add each level's spare map (``spares.tsv``), and
+of release 1.4, its base and release 1.5 add each level's spare map
+(``spares.tsv``, with release 1.5's release bits), and
 release 1.4's adds the list of the masks that its ECO changed
 (``masks-from-base.txt``). The table of files is in `integration.rst
 <integration.rst>`__, which also says what differs between the grades and what
@@ -515,7 +618,10 @@ Commands
        failure on release 1.3, the function checks of the base's two levels and
        of the ECO's top, both base levels placed with their spare islands and
        early sign-off, the spare check's cases, and the link sweep with a
-       compute reset and its faulty links
+       compute reset and its faulty links; for release 1.5 its patches and the
+       bench's failure on release 1.4, its function checks, the selection test
+       on its sources, its top placed with its early sign-off and its spare
+       budget
    * - ``make signoff``
      - every level of release 1.0 from a clean checkout to GDS, the tile's
        views, both whole sign-offs and the project's scripts; then, side by
@@ -524,16 +630,38 @@ Commands
        of release 1.3 with their whole sign-offs, scripts and footprint checks,
        and release 1.4 (its base's two levels, then the metal-only ECO) with
        their whole sign-offs, scripts, spare maps, changed masks and footprint
-       checks; then the leakage at SS of releases 1.1 and 1.3
-       (`runs/signoff-clean-6.rst <../runs/signoff-clean-6.rst>`__)
+       checks, with release 1.4's base tile built before the streams and
+       release 1.5 after release 1.3; then the leakage at SS of releases 1.1
+       and 1.3
    * - ``make release``
-     - the release bars of all ten configurations on the build that ``make
+     - the release bars of all eleven configurations on the build that ``make
        signoff`` left, in three streams
+   * - ``make dm6-all``, ``make dm6-final``, ``make dm6-signoff``
+     - release 1.5: the top from release 1.4's sources with the ``dm6/``
+       patches to GDS on the base tile, its whole sign-off, ``make dm6-checks``
+       and its views; or the layout or the sign-off alone
+   * - ``make dm6-checks``
+     - the project's scripts on release 1.5 (netlist shape, chains, Vt, spare
+       budget and map with the release bits, floorplan on its placement table,
+       crossings, port timing, flat timing over six tiles, four-state reset,
+       power ratios, shift power, hold buffers by group), each with its bad case
+   * - ``make dm6-src``, ``make dm6-bench``, ``make dm6-bench-before``
+     - release 1.4's sources with the ``dm6/`` patches in
+       ``build/top_dm6/src``; the twelve bench runs on them; the patched bench
+       on release 1.4, which must fail
+   * - ``make select6``, ``make select6-faults``
+     - the six-candidate top's selection with stand-in tiles against the
+       model (``SELECT6_SRC=build/top_dm6/src`` for release 1.5's sources), and
+       the c + 3 pairing that it must catch
+   * - ``make hold-groups``
+     - the hold buffers of a routed top (``HOLD_TOP``) by endpoint group, with
+       the worst and median path of each, at SS and FF
    * - ``make handoff``
-     - the hand-off views of the five releases and of the base of release 1.4
+     - the hand-off views of the six releases and of the base of release 1.4
        under ``build/handoff-1.0/``, ``build/handoff/`` (1.1),
        ``build/handoff-1.2/``, ``build/handoff-1.3/``,
-       ``build/handoff-1.4-base/`` and ``build/handoff-1.4/``
+       ``build/handoff-1.4-base/``, ``build/handoff-1.4/`` and
+       ``build/handoff-1.5/``
    * - ``make tile-final``, ``make top-final``, ``make eco``
      - one level from RTL to GDS, or the ECO on the routed top
    * - ``make tile-signoff``, ``make top-signoff``, ``make eco-signoff``
@@ -736,3 +864,22 @@ Open items and known weaknesses
   of ``make spare-eco-maps`` shows each bit's AO21 and its tie.
 - Tiles 6 and 7 are named ``tile_6.u_tile_6`` and ``tile_7.u_tile_7``, because
   they sit in generate blocks that ``CANDIDATES`` switches.
+
+- Release 1.5's mutants are 27 of 30 against the goal of 28 of 30, listed in
+  ``signoff/pending``, so ``gokarna_dm6`` signs off OPEN and fails the release
+  bars. The third survivor, the reset value of tile 1's load flag inverted,
+  changes only a staging copy that the feeder always overwrites before a
+  commit, so no output of the top can show it. The tile's own bench catches it.
+- Release 1.5's hold repair pads no end that meets its margin, so its top has
+  +7.1 ps of hold at FF at sign-off, against +12.2 ps in release 1.4, and its
+  ``hclk`` paths +8.5 ps. A metal-only change only lengthens paths, so the hold
+  reserve is not spent by one.
+- Release 1.5 delays each tile's clock by two buffers of the top (about 26 ps at
+  FF), judged at two buffers only. It is paid from the tiles' input hold
+  (+44.3 ps at FF) and output setup (+145.4 ps at SS).
+- The scan run of the patched bench passes on scan ports wider than 12 bits,
+  since the simulator joins the bench's 12-bit nets to wider ports without a
+  message. ``make dm6-netlist`` checks the widths in the synthesized netlist.
+- ``make select6`` holds each stand-in tile's result for the whole block and
+  sends one block at a time, so it tests the selection, not its timing against
+  the tiles' outputs.
