@@ -155,7 +155,9 @@ What failed or was not done
   it commits it, so that copy is overwritten before any commit and no output of the top can show it. The
   tile's bench catches it in its ``reset`` run (checked by hand on a copy of ``dm_tile.sv``: one mismatch at
   edge 222). The top's bench may change only its candidate count, scan width and ``ID`` value, and an extra
-  bench counts at no release, so the goal stays open in ``signoff/pending``. The other two survivors are those
+  bench counts at no release, so the goal stays open in ``signoff/pending``. A mutants run with
+  ``patience = 10`` in a trial copy of the configuration left the same three survivors; the proof that would
+  set such a mutant aside runs under the same 20 s CPU limit at any patience. The other two survivors are those
   of releases 1.0 to 1.4.
 - The ends that meet hold are no longer padded, so the top's hold at FF is +7.1 ps at sign-off against +12.2
   in release 1.4. The flat check over six tiles read +8.1 ps.
