@@ -12,7 +12,9 @@ signed off. Both levels of the 1200 MHz grade, of the power-recovered block and
 of the spare-cell base were built from RTL to GDS and signed off whole, and the
 metal-only ECO of release 1.4 was made on that base and signed off. The routed
 DEF and SPEF of releases 1.0 to 1.3 are byte-equal to those of the fifth clean
-run.
+run. The clean run of commit 3bf8697 (`runs/signoff-clean-7.rst
+<../runs/signoff-clean-7.rst>`__) rebuilt releases 1.0 to 1.4 with byte-equal DEF
+and SPEF and unchanged recorded figures, and built and signed off release 1.5.
 
 Sign-off figures are those of ``signoff run`` at each level. The top's sign-off
 times the tiles by their Liberty views, and the flat timing script
@@ -434,7 +436,8 @@ a hard macro, in a top of two rows of three tiles, 374.760 x 126.360 um
 ``gokarna_dm_spare`` but the outline and the full-load power goal, which are
 47,354.7 um2 and 80.2 mW. Releases 1.0 to 1.4 keep their configurations,
 builds and figures. Figures are from the working build of `runs/dm6-1.rst
-<../runs/dm6-1.rst>`__.
+<../runs/dm6-1.rst>`__, whose DEF, SPEF and recorded figures the clean run of
+`runs/signoff-clean-7.rst <../runs/signoff-clean-7.rst>`__ reproduced.
 
 .. figure:: images/gokarna_dm6.png
    :alt: gokarna_dm, release 1.5, routed

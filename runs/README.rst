@@ -290,6 +290,22 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - 0 over capacity
      - 0
      - 445.1 (own cells)
+   * - ``signoff-clean-7``
+     - clean ``make signoff`` of all eleven configurations in three streams, 97 minutes: PASS the ten of ``signoff-clean-6``, OPEN ``gokarna_dm6`` (mutants goal), record unchanged
+     - as ``signoff-clean-6``, +108.7
+     - 0
+     - as ``signoff-clean-6``, +7.1
+     - -
+     - 0
+     - as ``signoff-clean-6``, 445.1 (own cells)
+   * - ``release-7``
+     - release bars of all eleven on that build: PASS the ten, FAIL ``gokarna_dm6`` on the open mutants goal; hand-off of releases 1.0 to 1.5
+     - as ``signoff-clean-7``
+     - 0
+     - as ``signoff-clean-7``
+     - -
+     - 0
+     - as ``signoff-clean-7``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
