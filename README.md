@@ -69,8 +69,8 @@ signoff` run of commit d7286e3 ([runs/signoff-clean-6.rst](runs/signoff-clean-6.
 of columns 1.0 to 1.4 come, and again, with their routed DEF and SPEF byte-equal and every recorded figure
 unchanged, in the clean run of commit 3bf8697 ([runs/signoff-clean-7.rst](runs/signoff-clean-7.rst)), after
 which all ten passed the release bars ([runs/release-7.rst](runs/release-7.rst)). Every project script passed
-in it on all seven tops. signoff/pending holds one row, release 1.5's mutants goal, and there is no tb/pending
-beyond the locked one. The RTL of release 1.0 (commit 9679074 for the top, 70a8d67 for the tile), the benches,
+in it on all seven tops. signoff/pending holds one row, release 1.5's mutants goal, and there is no
+tb/pending. The RTL of release 1.0 (commit 9679074 for the top, 70a8d67 for the tile), the benches,
 `eco/rtl.patch` and `eco/bench.patch` are frozen. Later releases change the RTL only by `eco/rtl.patch` (1.1,
 1.2), then `lp/rtl.patch` (1.3, the base of 1.4), then `id/rtl.patch` (1.4), then `dm6/rtl.patch` (1.5).
 
