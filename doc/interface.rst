@@ -698,7 +698,7 @@ A driver identifies the block before it uses any other register:
    and the later releases read it as 1 until software clears it.
 #. If the read gets OKAY, compare bits 31:16 with DESIGN = 0x444D. Bits 7:0 give
    the release only when DESIGN matches, as MAJOR in bits 7:4 and MINOR in bits
-   3:0 (0x14 for release 1.4, 0x15 for release 1.5). Bits 15:8 are reserved in
+   3:0 (0x14 for release 1.4, 0x15 for release 1.5, 0x16 for release 1.6). Bits 15:8 are reserved in
    release 1.4 and give the candidate count in release 1.5 (see
    `Six-candidate derivative (release 1.5)`_). A release 1.4 driver masks them
    before any comparison. A word with another DESIGN did not come from Gokarna-DM, for
@@ -780,6 +780,117 @@ by the build. A driver written for release 1.4 masks bits 15:8 and reads release
 1.5 as a later release of the same block. A driver that handles both reads the
 candidate count from CAND (8 when CAND is 0) and uses it to size ``CAND_EN``
 and the commit. All other accesses of ``ID`` behave as in release 1.4.
+
+Single-port derivative (release 1.6)
+------------------------------------
+
+Release 1.6 (``gokarna_dm_sp``) is release 1.4 with each copy of the library in
+one single-port SRAM on ``clk``. Its top level is still the module
+``gokarna_dm`` with eight candidates, the same ports, pins, registers, address
+map, latency and clocks, and everything in this document holds for it, with the
+differences listed here.
+
+.. list-table:: Differences of release 1.6
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.4
+     - release 1.6
+   * - library write
+     - held while PENDING = 1 or SYNCED = 0, then completes in one cycle,
+       never ERROR
+     - crosses to the compute domain and back, with wait states as a library
+       read, and gets ERROR while the compute domain is in reset
+   * - compute domain's part of a commit
+     - 12 ``clk`` cycles
+     - 20 ``clk`` cycles
+   * - ``ID``
+     - 0x444D0014
+     - 0x444D0016
+
+A library write is an operation of the crossing channel, as a library read is.
+The fabric puts the word address and the write data into the holding register
+and raises the request. The compute domain writes the word into the shadow copy
+and acknowledges, and the transfer then completes with OKAY. Its wait states
+are those of a library read (see `AHB-Lite slave`_), one ``clk`` cycle fewer:
+held while PENDING = 1 or SYNCED = 0, then while the channel is busy, and then
+until the compute domain answers. A read that follows a completed write sees
+it, as in release 1.4.
+
+A library write gets ERROR when CRST = 1 in its data phase, or when CRST rises
+while it is held, as a library read does (see `Compute reset`_). A write that
+gets ERROR because CRST = 1 in its data phase writes nothing. A held write that
+gets ERROR because the fabric acted on a compute reset (from h2) may or may not
+have written its word. That word then holds either its old value or the new
+one, never a mix, and no other word changes. Software writes such a word again
+once CRST = 0. A held write whose answer reached the fabric at h2 completes with
+OKAY, and its word is written. The contents of both copies survive a compute
+reset, as in release 1.4. Software can therefore no longer preload the shadow
+copy while the compute domain is held in reset. It waits for CRST = 0 and
+SYNCED = 1, as before a library read.
+
+A fabric reset during a library write loses the transfer, and the word may or
+may not be written, as a ``NOVALID`` clear in flight may or may not take effect.
+
+Each SRAM word holds one 32-bit word of the library: the low word of entry e is
+word 2e of a copy and the high word is word 2e + 1. A commit reads the 16 words
+of its set, one a cycle, and loads each tile once both words of its entry are
+read. The compute domain's part of a commit, from the ``clk`` edge at which it
+takes the request to the edge at which it raises the acknowledge, therefore
+grows by 8 ``clk`` cycles, from 12 to 20. The switch edge X moves by as much
+against the ``CTRL`` write, and it still lies after the write completes and
+before PENDING is read as 0. The stream has no gap, and no block mixes two
+parameter sets.
+
+.. list-table:: ID (0x014) in release 1.6
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - bits
+     - access
+     - value
+     - meaning
+   * - 31:16
+     - RO
+     - 0x444D
+     - DESIGN, as in release 1.4.
+   * - 15:8
+     - RO
+     - 0x00
+     - CAND, as in release 1.5. 0 stands for eight candidates.
+   * - 7:4
+     - RO
+     - 1
+     - MAJOR.
+   * - 3:0
+     - RO
+     - 6
+     - MINOR.
+
+The eight release bits (7:0) are metal-editable as in release 1.4, each driven
+by a gate of its own with a tie-high and a tie-low cell beside it. A driver
+written for release 1.4 reads release 1.6 as a later release of the same block.
+A driver that supports release 1.6 must take ERROR on a library write after a
+compute reset, and must not preload the library while CRST = 1.
+
+.. list-table:: Concurrent requests that differ in release 1.6
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - library write against the feeder
+     - They never meet. Library accesses are held while a commit is pending,
+       and the channel carries one operation at a time.
+   * - compute reset during a held library write
+     - ERROR from the cycle after h2, unless its answer reached the fabric at
+       h2, when it completes with OKAY. After ERROR the word holds its old or
+       its new value.
+   * - library write while CRST = 1
+     - ERROR, and nothing is written.
+   * - fabric reset during a library write
+     - The transfer is lost. The word may or may not be written.
 
 Resets
 ------
