@@ -1188,3 +1188,140 @@ The top measured 4,507 placed cells with its spares in release 1.4, so the
 derivative's top is expected near 4,300, against the requirements' estimate of
 12,000 (ceiling 24,000), and the whole block near 6 x 23,220 + 4,300 = 143,600
 placed cells.
+
+Single-port derivative
+----------------------
+
+Release 1.6 (``gokarna_dm_sp``) is release 1.4 with each copy of the library
+in one single-port SRAM of the kit, ``fakeram7_256x32``, for products whose
+memory offering has no two-port memories and which want no crossing inside a
+memory. It keeps eight candidates, the function, registers, address map,
+latency of 49 cycles, throughput, outline, pins and every limit of release
+1.4's base top. Software sees one change, given in the interface document: a
+library write crosses to the compute domain, takes wait states and gets ERROR
+while the compute domain is in reset, as a library read does.
+
+Reuse. The tile is the hard macro of release 1.4's base (``dm_tile_spare``,
+views in ``views/spare``), unchanged, as in release 1.5. The derivative does
+no tile work.
+
+Memory words. The kit's two-port register file of 128 x 64 bits takes a write
+mask, and the bus writes one 32-bit half of an entry at a time. The
+single-port 128 x 64 memory has no mask, so a write of the low half would
+overwrite S and E in the high half. Each copy is therefore one
+``fakeram7_256x32`` (256 words of 32 bits, one clock, 8.360 x 42.000 um, pins
+on one long edge in M4), and one bus word of the library is one memory word.
+Entry e's low word is word 2e and its high word 2e + 1, so the word address is
+``haddr[9:2]``. No write needs a mask or a read-modify-write.
+
+Commit. The feeder reads the two words of each entry on consecutive cycles,
+16 reads for the eight entries of a set. The low word goes into the low half
+of the parameter bus register when it arrives and the high word, with the
+entry's enable, into its high half one cycle later, each half behind its own
+clock gate. The tile's ``prm_load`` follows the high word as in release 1.4,
+so the bus register needs no extra holding register, and ``prm_commit``
+follows the last load by one cycle. The compute domain's part of a commit
+grows by the 8 extra reads, from 12 to 20 ``clk`` cycles. Every index keeps
+the old parameters until the one ``prm_commit`` edge, so the stream still has
+no gap.
+
+Write path. ``clk`` drives both memories, and the compute domain owns both
+ports. A library write travels as a library read: the fabric puts the word
+address and the write data into the holding register (``hold_wdata``, 32
+flops without reset, loaded with the other fields while ``req`` is low) and
+raises the request. The feeder copies the holding register into its command
+register at the start of the operation, writes the word into the shadow copy
+in its first cycle and acknowledges, and the transfer completes with OKAY.
+The memory's inputs thus come from ``clk`` flops of the feeder alone, and no
+path enters a memory from ``hclk``. The holding register's write data are a
+new bit field of an existing crossing, constrained and qualified as the other
+``u_link.hold_*`` fields. Library accesses are held while a commit is pending,
+and the channel carries one operation at a time, so the feeder's reads and a
+bus access never meet on a port. A compute reset ends a held write with ERROR,
+and the interface states that the word then holds its old or its new value.
+
+Memory model. The kit's Verilog model of ``fakeram7_256x32`` ORs the write
+data into the stored word and drives its output to X whenever the memory is
+idle, which would make every commit read X in the bench. The project models
+the memory from its Liberty (``sim/fakeram7_256x32.sv``): read data one cycle
+after an access with ``ce_in`` high, a whole-word write, the output held while
+``ce_in`` is low, and X on ``rd_out`` after a write cycle, which the Liberty
+leaves undefined and the design never uses. The model is the configuration's
+macro model and serves every bench, gate-level, four-state reset and power
+simulation.
+
+One setting. The memory's master, clock pins, Liberty, LEF and simulation
+model are one row of ``flow/top/memories.tsv``, and the variable ``MEMORY``
+picks the row. Every script, check, make rule and simulation list that named
+the two-port memory or its ``rclk`` and ``wclk`` pins reads that setting. Its
+default is the two-port memory, so releases 1.0 to 1.5 rebuild with the same
+routed files. The SDC's memory derate is the one line that names the memory in
+a constraint, so ``sdc/gokarna_dm_sp.sdc`` is generated from
+``sdc/gokarna_dm.sdc`` with the memory's name replaced.
+
+Floorplan. That of release 1.4. The bay is derived from the memory's width:
+8.360 um, 1 um of halo and a 10 um feeder strip, 19.360 um, rounded up to the
+0.432 um grid of sites and M5 tracks, 19.440 um, so the die stays 496.584 x
+126.360 um (62,748.4 um2) with every pin where release 1.4 has it. Each memory
+stands upright against the west edge, one above and one below the spine,
+mirrored so that its pin edge faces the feeder strip. The memory is 42.000 um
+high, 8.4 um more than the register file, which the bay's 57.240 um half
+holds with 1 um to the spine and 14 um to spare.
+
+Clocks and hold. Both memories are on ``clk``, each behind an ICGx8DC enabled
+by its accesses. The memory holds its inputs 50 ps (typical view, derated by
+10%) after its clock pin, and a gated memory clock that arrives after the
+launching flops would fail every input at FF, as release 1.4's write ports
+did. Each memory gate is therefore attached to the first net of the ``clk``
+tree, ahead of the feeder's flops, which then launch after the memory clock by
+most of the tree's insertion delay. The read data launch from the memory
+218 ps (240 ps derated) after its pin and have the whole cycle. The feeder's
+flops that drive the memory stand a few microns back from the pin edge, so
+that any hold buffer fits beside a pin edge with a pin every 0.144 um. The
+tiles' clock pins take the two BUFx4 of release 1.5, and hold repair adds no
+padding at ends that meet their margin. Hold buffers are counted by endpoint
+group (``make hold-groups``), each group within a ceiling:
+
+===========================================  ===============  =======
+group                                        release 1.4      ceiling
+===========================================  ===============  =======
+memory inputs (address, data, enables)       474              40
+top flops behind the tiles                   518              30
+index inputs                                 157              160
+``hclk`` D                                   19               30
+scan SI                                      112              120
+other                                        43               50
+total                                        1,323            400
+===========================================  ===============  =======
+
+The index inputs keep their 20 ps margin for the flat check, as in releases
+1.4 and 1.5 (122 to 157 buffers), and scan SI between chain neighbours on
+different branches take 38 to 112. The memory inputs and the tiles' outputs,
+which took 992 of release 1.4's buffers, are expected near zero, so the total
+is expected near 300.
+
+Grid and IR. The grid of release 1.4, whose macro grid drops the M7 straps
+onto each memory's M4 straps, and release 1.4's bumps, since the die is the
+same. The top's drop limit stays 1.5%, with each tile at its own run's power
+and 1.5 mW per memory.
+
+Scan. 16 chains as release 1.4, each through a placement-ordered segment of
+the top's flops, a lockup on the launching clock and one tile chain, balanced
+within 5%. The 32 new ``hold_wdata`` flops join the ``hclk`` segment and the
+32 command flops ``clk`` segments. Release 1.4's chains of 2,100 to 2,173
+flops grow by about 4 flops each, a spread near 3.5%. Lockups stand wherever
+a chain changes clock, and the gating share stays that of the tile, 97.7%.
+
+Spares and ``ID``. The top carries the spare kit and islands of release 1.4's
+base (16 spine islands and 6 register islands, budget 426 cells). ``ID`` reads
+0x444D0016, and each release bit is a kit gate between its own TIEHI and
+TIELO in a don't-touch wrapper, as release 1.5 builds it, shown in the spare
+map.
+
+Budgets. Die area at most 62,748.4 um2. Full-load power at TT on the workload
+run at most 107.0 mW, the goal of releases 1.3 and 1.4. Release 1.4's base
+measured 99.163 mW, and the derivative adds 64 flops behind clock gates and
+about 100 cells of muxing, well under 0.5 mW, while the memories stay at
+1.5 mW each, so about 99.5 mW is expected. The top's own cells come to about
+release 1.4's 4,507 placed plus some 200 for the write path, about 4,700, and
+all placed cells to about 8 x 23,220 + 4,700, 190,500.
