@@ -3,6 +3,7 @@
 # inputs really changed are run again.
 SOURCE_DATES := $(shell python3 flow/source_dates.py)
 
+include flow/top/memory.mk
 include tools/tools.mk
 include flow/top/top.mk
 include flow/eco/eco.mk
@@ -158,7 +159,7 @@ RESET_X_RTL = $(DESIGN_RTL)
 BENCH_DEFINES ?=
 reset-x:
 	mkdir -p $(RESET_X)
-	printf '%s\n' sim/asap7_cells.sv sim/fakeregfile_128x64.sv $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv > $(RESET_X)/files.f
+	printf '%s\n' sim/asap7_cells.sv $(MEMORY_MODEL) $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv > $(RESET_X)/files.f
 	$(SIMULATE) $(BENCH_DEFINES) -f $(RESET_X)/files.f --top reset_x_tb --seed 1 > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(RESET_X)/sim.log | head -n 12; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS reset_x' $(RESET_X)/sim.log; then \
@@ -226,7 +227,7 @@ POWER_LIBS = $(shell echo 'source flow/common/kit.tcl; puts [kit_libs TT]' | tcl
 POWER_NETLISTS := $(POWER)/dm_tile.v $(POWER)/gokarna_dm.v
 POWER_VIEWS := checks/power.tcl $(POWER_NETLISTS) $(POWER)/gokarna_dm.spef $(POWER)/dm_tile.spef $(CHECK_SDC)
 power_activity = python3 checks/power_activity.py $(addprefix --netlist ,$(POWER_NETLISTS)) --liberty $(POWER_LIBS) \
-  --models sim/fakeregfile_128x64.sv --simulate "$(SIMULATE_THREADED) $(BENCH_DEFINES)" \
+  --models $(MEMORY_MODEL) --simulate "$(SIMULATE_THREADED) $(BENCH_DEFINES)" \
   --activity "$(call ACTIVITY,{saif},{scope},{from_ps},{to_ps})"
 power_env = NETLIST_DIR=$(POWER) TOP_SPEF=$(POWER)/gokarna_dm.spef TILE_SPEF=$(POWER)/dm_tile.spef \
   SDC_FILE=$(CHECK_SDC) TILES=$(CHECK_TILES)
@@ -252,7 +253,7 @@ $(POWER)/dm_tile.v: checks/write_netlist.tcl $(TILE_FINAL).odb
 $(POWER)/%.spef: $(POWER)/%.v ;
 
 # gate-level runs of the top's own testbench, each with its activity over the window that it prints
-$(POWER)/bench/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) sim/fakeregfile_128x64.sv $(BENCH)
+$(POWER)/bench/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) $(MEMORY_MODEL) $(BENCH)
 	mkdir -p $(@D)
 	$(call logged,$(power_activity) --bench $(BENCH) --top gokarna_dm_tb \
 	  --scope gokarna_dm_tb.dut $(foreach run,full quarter idle,--run "$(run)=$(power_run_$(run)) +period_ns=$(POWER_PERIOD)") \
@@ -262,7 +263,7 @@ $(POWER)/bench/runs.done: checks/power_activity.py checks/cell_models.py $(POWER
 $(POWER)/bench/%.saif: $(POWER)/bench/runs.done ;
 
 # random fill shifted through every chain at 100 MHz
-$(POWER)/shift/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) sim/fakeregfile_128x64.sv \
+$(POWER)/shift/runs.done: checks/power_activity.py checks/cell_models.py $(POWER_NETLISTS) $(MEMORY_MODEL) \
   tests/power/shift_tb.sv tests/cases/library.hex
 	mkdir -p $(@D)
 	$(call logged,$(power_activity) --bench tests/power/shift_tb.sv --top shift_tb --scope shift_tb.dut \

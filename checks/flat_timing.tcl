@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/top/memory.tcl
 
 set mode $::env(DM_MODE)
 set corner $::env(CORNER)
@@ -6,7 +7,7 @@ set flat $::env(FLAT_DIR)
 
 # the kit's cells and the SRAM by their timing views, the tiles by their own routed netlist, with the hierarchy
 # kept so that each tile's extraction lands in its own instance; filler and tap cells link as empty boxes
-foreach lib [concat [kit_libs $corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib] {
+foreach lib [concat [kit_libs $corner] $memory_lib] {
   read_liberty $lib
 }
 read_verilog $flat/dm_tile.v

@@ -4,6 +4,8 @@ HOLD_TOP ?= $(CHECK_TOP)
 HOLD_VIEWS ?= $(TILE_VIEWS)
 HOLD_OUT ?= build/holds/$(notdir $(HOLD_TOP))
 HOLD_VTS ?= LVT SLVT
+# the group that the failing case leaves out: both memories' write data
+HOLD_SKIP_GROUP ?= both memories wdata_in
 hold_env = BUILD_DIR=$(HOLD_TOP) TILE_VIEWS=$(HOLD_VIEWS) SDC_FILE=$(CHECK_SDC) DM_MODE=func STAGE=final \
   KIT_VTS="$(HOLD_VTS)"
 
@@ -21,4 +23,4 @@ hold-groups: checks/hold_groups.tcl $(CHECK_SDC)
 	done; exit $$status
 	$(EXPECT) fail hold-groups-left-out $(HOLD_OUT)/left_out.log \
 	  'FAIL hold groups FF: [0-9]+ of [0-9]+ hold buffers in a group, [1-9][0-9]* in none' \
-	  env $(hold_env) CORNER=FF HOLD_SKIP="both memories wdata_in" $(LAYOUT) $<
+	  env $(hold_env) CORNER=FF HOLD_SKIP="$(HOLD_SKIP_GROUP)" $(LAYOUT) $<

@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set stage $::env(STAGE)
 
 # the routed top on its extraction in func mode, one corner, as at sign-off
-foreach lib [concat [kit_libs $corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
+foreach lib [concat [kit_libs $corner] $memory_lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
   read_liberty $lib
 }
 read_db $build/$stage.odb
@@ -14,9 +14,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $build/$stage.spef
 
-# memory input pins by bus, from the SRAM abstract, clocks left out
+# memory input pins by bus, from the memory's abstract, clocks left out
 set memory_pins {}
-set stream [open $kit_dir/lef/fakeregfile_128x64.lef]
+set stream [open $memory_lef]
 set pin ""
 while {[gets $stream line] >= 0} {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
@@ -27,16 +27,16 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set memory_pins [lmap pin $memory_pins {
-  if {[get_property [lindex [get_lib_pins */fakeregfile_128x64/$pin*] 0] is_clock]} continue
+  if {[get_property [lindex [get_lib_pins */$memory_master/$pin*] 0] is_clock]} continue
   set pin
 }]
 if {![llength $memory_pins]} {
-  error "hold_groups: no input pins of fakeregfile_128x64 in its LEF"
+  error "hold_groups: no input pins of $memory_master in its LEF"
 }
 
-set memories [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {get_full_name $cell}]]
+set memories [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $memory_master"] {get_full_name $cell}]]
 if {[llength $memories] != 2} {
-  error "hold_groups: [llength $memories] instances of fakeregfile_128x64, not two"
+  error "hold_groups: [llength $memories] instances of $memory_master, not two"
 }
 set groups {}
 foreach memory $memories {
@@ -77,12 +77,12 @@ foreach cell [all_registers -edge_triggered] {
 }
 
 proc endpoint_group {pin} {
-  global register_clock flops
+  global register_clock flops memory_master
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   set port [get_property $pin lib_pin_name]
-  if {$master eq "fakeregfile_128x64"} {
+  if {$master eq $memory_master} {
     return "[lindex [split $name .] 0] [regsub {\[\d+\]$} $port {}]"
   }
   if {$master eq "dm_tile"} {
@@ -181,7 +181,7 @@ foreach cell [get_cells hold*] {
 # that opens it, and for an input port the arrival at the port (the reference pin of its input delay and the
 # driving cell).
 proc start_point {end} {
-  global register_clock
+  global register_clock memory_master memory_clock_pins
   set pin [$end startpoint]
   if {[sta::Pin_is_top_level_port $pin]} {
     return [list "input" [get_full_name $pin] [sta::time_sta_ui [[[$end path] start_path] arrival]]]
@@ -189,9 +189,10 @@ proc start_point {end} {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {$master eq "fakeregfile_128x64"} {
+  if {$master eq $memory_master} {
     set kind memory
-    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == rclk"]
+    # read data launch from the read clock, which the memory table lists first
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == [lindex $memory_clock_pins 0]"]
   } else {
     set clock_pin [lmap input [get_pins -of_objects $cell -filter "direction == input"] {
       expr {[get_property $input is_clock] ? $input : [continue]}

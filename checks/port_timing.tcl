@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set stage $::env(STAGE)
 
 # the routed top on its extraction in func mode, one corner, as at sign-off
-foreach lib [concat [kit_libs $corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
+foreach lib [concat [kit_libs $corner] $memory_lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
   read_liberty $lib
 }
 read_db $build/$stage.odb

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/top/memory.tcl
 
 set netlists $::env(NETLIST_DIR)
 set report $::env(POWER_REPORT)
@@ -6,7 +7,7 @@ set report $::env(POWER_REPORT)
 # typical corner unless POWER_CORNER names another, the tiles linked by their own routed netlist as in flat
 # timing
 set power_corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
-foreach lib [concat [kit_libs $power_corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib] {
+foreach lib [concat [kit_libs $power_corner] $memory_lib] {
   read_liberty $lib
 }
 read_verilog $netlists/dm_tile.v

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "top"))
+import memory
+
+MEMORIES = set(memory.read_table())
 CLASSES = [
     ("filler", lambda name, cell: cell.startswith(("FILLER", "TAPCELL", "DECAP"))),
-    ("memory", lambda name, cell: cell.startswith("fakeregfile")),
+    ("memory", lambda name, cell: cell in MEMORIES),
     ("tile", lambda name, cell: cell == "dm_tile"),
     ("clock gate", lambda name, cell: cell.startswith("ICG")),
     ("clock tree", lambda name, cell: name.startswith("clkbuf")),

@@ -86,8 +86,9 @@ $(DM6)/stitch.odb: flow/top/stitch.tcl $(DM6)/place.odb $(SP_TILE)/final.def $(D
 # ahead of the registers and the hwdata budget that launch into them, and the read gates one buffer nearer the
 # root than their leaf, as in release 1.4, since the read data launch from the memory; two buffers in front of
 # each tile's clock pin, so that the tiles' outputs reach the top's registers later than those capture them;
-# and no padding at ends that meet the hold margin.
-DM6_MACRO_GATE_LEVEL := rclk=1 wclk=8
+# and no padding at ends that meet the hold margin. The memory table lists the read clock pin before the write
+# clock pin.
+DM6_MACRO_GATE_LEVEL = $(word 1,$(MEMORY_CLOCK_PINS))=1 $(word 2,$(MEMORY_CLOCK_PINS))=8
 DM6_MACRO_GATE_MASTER := ICGx8DC_ASAP7_75t_L
 DM6_TILE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
 DM6_HOLD_MISSED_ONLY := 1
@@ -162,7 +163,7 @@ dm6-netlist: $(DM6)/synth/gokarna_dm.v $(SE)/synth/gokarna_dm.v checks/netlist_s
 
 dm6-chains: $(DM6)/final.def $(SP_TILE)/final.def
 	python3 checks/chains.py $(DM6)/final.def --liberty $(SP_SS_LIBS) \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 12 --block dm_tile=$(SP_TILE)/final.def
+	  $(MEMORY_LIB) --chains 12 --block dm_tile=$(SP_TILE)/final.def
 dm6-vt: $(DM6)/final.def $(SP_TILE)/final.def
 	python3 checks/vt_mix.py $(DM6)/final.def
 	python3 checks/vt_mix.py $(DM6)/final.def --block dm_tile=$(SP_TILE)/final.def

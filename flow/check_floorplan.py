@@ -5,9 +5,11 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "top"))
+import memory
+
 KIT = Path(os.environ.get("PLATFORM_DIR") or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
 CELL_LEFS = [KIT / f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-SRAM_LEF = KIT / "lef/fakeregfile_128x64.lef"
 
 # targets
 TILE_UTILIZATION = 58.0
@@ -310,11 +312,13 @@ def main():
     parser.add_argument("--top-flow", default="flow/top/load.tcl")
     parser.add_argument("--tile-flow", default="flow/common/session.tcl")
     parser.add_argument("--placement", default="flow/top/tiles.tsv", help="placement table: tile, row, column")
+    parser.add_argument("--memory", help="row of flow/top/memories.tsv, else MEMORY or the table's first row")
     parser.add_argument("--before-tree", action="store_true",
                         help="the DEFs are from before the clock tree and the top's stitch, as in CI")
     args = parser.parse_args()
 
-    macros = read_lef(CELL_LEFS + [SRAM_LEF, args.tile_lef])
+    sram = memory.selected(args.memory)
+    macros = read_lef(CELL_LEFS + [KIT / sram.lef, args.tile_lef])
     top = read_def(args.top)
     tile = read_def(args.tile)
 
@@ -333,7 +337,7 @@ def main():
     # macros of the top
     tiles = {int(re.search(r"u_tile_(\d+)$", name).group(1)): c for name, c in top["components"].items()
              if c["master"] == "dm_tile"}
-    srams = {name: c for name, c in top["components"].items() if c["master"] == "fakeregfile_128x64"}
+    srams = {name: c for name, c in top["components"].items() if c["master"] == sram.master}
     report(len(tiles) >= 6 and len(srams) == 2, "macros", f"{len(tiles)} tiles, {len(srams)} SRAMs")
     unplaced = [name for name, c in top["components"].items() if c["at"] is None]
     report(not unplaced, "placed", f"{len(unplaced)} unplaced instances {unplaced[:3]}")
@@ -386,7 +390,7 @@ def main():
            (f"; not in {facing}" if facing else ""))
 
     # SRAMs: pins on the west edge of the abstract, mirrored to face east into the feeder strip
-    sram_pins = macros["fakeregfile_128x64"]["pins"]
+    sram_pins = macros[sram.master]["pins"]
     west_edge = all(shape[1] < 1e-6 for shapes in sram_pins.values() for shape in shapes)
     east = [name for name, c in srams.items() if WEST_FACES.get(c["orient"]) == "east"]
     report(west_edge and len(east) == len(srams), "SRAM orientation",
@@ -429,12 +433,12 @@ def main():
     # keep-outs: no cell of the top inside a macro, and a placement blockage over each macro
     macro_boxes = list(boxes.values()) + list(sram_boxes.values())
     inside = [name for name, c in top["components"].items()
-              if c["master"] not in ("dm_tile", "fakeregfile_128x64") and c["at"]
+              if c["master"] not in ("dm_tile", sram.master) and c["at"]
               and any(overlap(box(c, macros), b) for b in macro_boxes)]
     report(not inside, "keep-outs: cells", f"no cell of the top overlaps a tile or SRAM" +
            (f"; {len(inside)} do, {inside[:3]}" if inside else ""))
     blocked = {name for name, *_ in top["blockages"] if name}
-    missing = [name for name, c in top["components"].items() if c["master"] in ("dm_tile", "fakeregfile_128x64")
+    missing = [name for name, c in top["components"].items() if c["master"] in ("dm_tile", sram.master)
                and not any(b[0] == name and covers(b[1:], box(c, macros)) for b in top["blockages"])]
     report(not missing, "keep-outs: blockages", f"{len(blocked)} macros under a placement blockage" +
            (f"; without: {missing}" if missing else ""))

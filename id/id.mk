@@ -36,7 +36,7 @@ ID_OUT ?= $(ID_WORK)/after
 id_design_files = $(patsubst rtl/%,$(ID_RTL)/rtl/%,$(DESIGN_RTL))
 id-run:
 	mkdir -p $(ID_OUT)
-	printf '%s\n' sim/asap7_cells.sv sim/fakeregfile_128x64.sv $(id_design_files) > $(ID_OUT)/$(ID_RUN).f
+	printf '%s\n' sim/asap7_cells.sv $(MEMORY_MODEL) $(id_design_files) > $(ID_OUT)/$(ID_RUN).f
 	for file in $(ID_RTL)/rtl/*.sv; do \
 	  case " $(id_design_files) " in *" $$file "*) ;; *) echo $$file >> $(ID_OUT)/$(ID_RUN).f ;; esac; \
 	done

@@ -91,7 +91,7 @@ eco-release:
 ECO_CHECKS = CHECK_TOP=$(ECO) FLAT=$(ECO)/flat POWER=$(ECO)/power CROSSINGS=$(ECO)/crossings PORTS=$(ECO)/ports \
   RESET_X=$(ECO)/reset_x RESET_X_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_RTL))" BENCH="$(ECO_BENCH)"
 eco-chains: $(ECO)/final.def $(TILE_FINAL).def
-	python3 checks/chains.py $(ECO)/final.def --liberty $(KIT_SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	python3 checks/chains.py $(ECO)/final.def --liberty $(KIT_SS_LIBS) $(MEMORY_LIB) \
 	  --chains 16 --block dm_tile=$(TILE_FINAL).def
 eco-checks: $(ECO_SRC)/applied
 	$(MAKE) eco-chains

@@ -94,8 +94,8 @@ grade-tile-signoff: $(GRADE_TILE)/final.def $(GRADE_TILE)/final.gds
 # the top: release 1.1's sources (the frozen RTL with eco/rtl.patch, as make eco-src applies it), synthesized
 # at the grade's period with the grade tile's views, and laid out by the stages of the 1.0 GHz top
 GRADE_TOP_RTL := $(ECO_RTL)
-GRADE_TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(GRADE_VIEWS)/dm_tile_SS.lib
-GRADE_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(GRADE_VIEWS)/dm_tile.lef \
+GRADE_TOP_MACRO_LIBS = $(MEMORY_LIB) $(GRADE_VIEWS)/dm_tile_SS.lib
+GRADE_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(MEMORY_SESSION) $(GRADE_VIEWS)/dm_tile.lef \
   $(GRADE_VIEWS)/dm_tile_SS.lib sdc/gokarna_dm_1200.sdc
 grade_top_env = BUILD_DIR=$(GRADE_TOP) TILE_VIEWS=$(GRADE_VIEWS) NETLIST=$(GRADE_TOP)/synth/gokarna_dm.v \
   SDC_FILE=sdc/gokarna_dm_1200.sdc DM_MODE=func
@@ -197,7 +197,7 @@ grade-tile-equiv: $(GRADE_TILE_EQUIV)/verdict.txt
 # of the whole block with the eight tiles
 grade-top-chains: $(GRADE_TOP)/final.def $(GRADE_TILE)/final.def
 	python3 checks/chains.py $(GRADE_TOP)/final.def --liberty $(KIT_SS_LIBS) \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 16 --block dm_tile=$(GRADE_TILE)/final.def
+	  $(MEMORY_LIB) --chains 16 --block dm_tile=$(GRADE_TILE)/final.def
 grade-vt: $(GRADE_TOP)/final.def $(GRADE_TILE)/final.def
 	python3 checks/vt_mix.py $(GRADE_TILE)/final.def
 	python3 checks/vt_mix.py $(GRADE_TOP)/final.def

@@ -67,8 +67,8 @@ LP_SRC := $(LP_TOP)/src
 LP_PATCHES := lp/rtl.patch
 LP_TOP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(TOP_RTL))
 LP_BENCH := $(LP_SRC)/tb/gokarna_dm_ref_pkg.sv $(LP_SRC)/tb/gokarna_dm_tb.sv
-LP_TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(LP_VIEWS)/dm_tile_SS.lib
-LP_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(LP_VIEWS)/dm_tile.lef \
+LP_TOP_MACRO_LIBS = $(MEMORY_LIB) $(LP_VIEWS)/dm_tile_SS.lib
+LP_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(MEMORY_SESSION) $(LP_VIEWS)/dm_tile.lef \
   $(LP_VIEWS)/dm_tile_SS.lib sdc/gokarna_dm.sdc
 lp_top_env = BUILD_DIR=$(LP_TOP) TILE_VIEWS=$(LP_VIEWS) NETLIST=$(LP_TOP)/synth/gokarna_dm.v \
   SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
@@ -186,7 +186,7 @@ lp-tile-equiv: $(LP_TILE_EQUIV)/verdict.txt
 # block with the eight tiles
 lp-top-chains: $(LP_TOP)/final.def $(LP_TILE)/final.def
 	python3 checks/chains.py $(LP_TOP)/final.def --liberty $(LP_SS_LIBS) \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 16 --block dm_tile=$(LP_TILE)/final.def
+	  $(MEMORY_LIB) --chains 16 --block dm_tile=$(LP_TILE)/final.def
 lp-vt: $(LP_TOP)/final.def $(LP_TILE)/final.def
 	python3 checks/vt_mix.py $(LP_TILE)/final.def
 	python3 checks/vt_mix.py $(LP_TOP)/final.def

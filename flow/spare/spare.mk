@@ -79,8 +79,8 @@ SP_MACRO_GATE_LEVEL := 1
 # the top: release 1.3's sources, synthesized with the base tile's views
 SP_TOP_RTL := $(LP_TOP_RTL)
 SP_BENCH := $(LP_BENCH)
-SP_TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(SP_VIEWS)/dm_tile_SS.lib
-SP_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(SP_VIEWS)/dm_tile.lef \
+SP_TOP_MACRO_LIBS = $(MEMORY_LIB) $(SP_VIEWS)/dm_tile_SS.lib
+SP_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(MEMORY_SESSION) $(SP_VIEWS)/dm_tile.lef \
   $(SP_VIEWS)/dm_tile_SS.lib sdc/gokarna_dm.sdc
 sp_top_env = BUILD_DIR=$(SP_TOP) TILE_VIEWS=$(SP_VIEWS) NETLIST=$(SP_TOP)/synth/gokarna_dm.v \
   SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
@@ -198,7 +198,7 @@ spare-tile-equiv: $(SP_TILE_EQUIV)/verdict.txt
 # block with the eight tiles
 spare-top-chains: $(SP_TOP)/final.def $(SP_TILE)/final.def
 	python3 checks/chains.py $(SP_TOP)/final.def --liberty $(SP_SS_LIBS) \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 16 --block dm_tile=$(SP_TILE)/final.def
+	  $(MEMORY_LIB) --chains 16 --block dm_tile=$(SP_TILE)/final.def
 spare-vt: $(SP_TOP)/final.def $(SP_TILE)/final.def
 	python3 checks/vt_mix.py $(SP_TILE)/final.def
 	python3 checks/vt_mix.py $(SP_TOP)/final.def
@@ -345,7 +345,7 @@ SE_CHECKS = CHECK_TOP=$(SE) CHECK_SDC=sdc/gokarna_dm.sdc TILE_FINAL=$(SP_TILE)/f
 .PHONY: spare-eco-chains spare-eco-vt spare-eco-checks spare-eco-footprint spare-eco-release spare-eco-all
 spare-eco-chains: $(SE)/final.def $(SP_TILE)/final.def
 	python3 checks/chains.py $(SE)/final.def --liberty $(SP_SS_LIBS) \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --chains 16 --block dm_tile=$(SP_TILE)/final.def
+	  $(MEMORY_LIB) --chains 16 --block dm_tile=$(SP_TILE)/final.def
 spare-eco-vt: $(SE)/final.def $(SP_TILE)/final.def
 	python3 checks/vt_mix.py $(SE)/final.def
 	python3 checks/vt_mix.py $(SE)/final.def --block dm_tile=$(SP_TILE)/final.def

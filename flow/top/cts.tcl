@@ -34,8 +34,8 @@ proc tree_port {term} {
 # talk to them. They come off here and go onto the register tree once it stands.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  foreach pin {rclk wclk} {
+  if {[[$inst getMaster] getName] ne $memory_master} continue
+  foreach pin $memory_clock_pins {
     set term [$inst findITerm $pin]
     # behind a clock gate of its own, the gate's clock pin moves instead
     set driver [[$term getNet] getFirstOutput]
@@ -95,11 +95,11 @@ foreach {term port gated pin} $sram_clocks {
 
   # A gate taken from a leaf clocks its SRAM a gate's delay after the registers there. CTS_MACRO_GATE_LEVEL
   # takes it that many buffers nearer the root, short of the port's own net: one count for every gate, or a
-  # count for each memory pin (rclk=1 wclk=8).
+  # count for each clock pin of the memory (PIN=COUNT, one for each pin).
   if {$gated && [info exists ::env(CTS_MACRO_GATE_LEVEL)]} {
     set levels $::env(CTS_MACRO_GATE_LEVEL)
     if {[string is integer -strict $levels]} {
-      set levels [list rclk=$levels wclk=$levels]
+      set levels [lmap clock_pin $memory_clock_pins {string cat $clock_pin = $levels}]
     }
     set count [lindex [lmap entry $levels {expr {[lindex [split $entry =] 0] eq $pin ? [lindex [split $entry =] 1] : [continue]}}] 0]
     if {$count eq ""} {

@@ -73,5 +73,5 @@ print(f"wrote {gds_file}: {sum(1 for _ in stream.each_cell())} cells, empty as a
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set cell_layouts [lmap tag $kit_vt_tags {file join $kit_dir gds asap7sc7p5t_28_${tag}_220121a.gds}]
 puts [exec $python - $kit_dir/KLayout/asap7.lyt [file normalize $build/final.def] [file normalize $build/final.gds] \
-  gokarna_dm [file normalize $::env(TILE_GDS)] {fakeregfile_.*} {*}[lmap lef [concat $kit_tech_lef $kit_cell_lefs $macro_lefs] {file normalize $lef}] \
+  gokarna_dm [file normalize $::env(TILE_GDS)] $memory_master {*}[lmap lef [concat $kit_tech_lef $kit_cell_lefs $macro_lefs] {file normalize $lef}] \
   {*}$cell_layouts << $merge 2>@1]

@@ -27,14 +27,16 @@ proc gcd {a b} {
 set tiles {}
 set srams {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    dm_tile { dict set tiles [regsub {.*_} [$inst getName] {}] $inst }
-    fakeregfile_128x64 { lappend srams $inst }
+  set master [[$inst getMaster] getName]
+  if {$master eq "dm_tile"} {
+    dict set tiles [regsub {.*_} [$inst getName] {}] $inst
+  } elseif {$master eq $memory_master} {
+    lappend srams $inst
   }
 }
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 if {[dict size $tiles] < 6 || [llength $srams] != 2} {
-  error "expected 6 to 8 dm_tile and two fakeregfile_128x64 instances, found [dict size $tiles] and [llength $srams]"
+  error "expected 6 to 8 dm_tile and two $memory_master instances, found [dict size $tiles] and [llength $srams]"
 }
 
 set tile_master [[lindex [dict values $tiles] 0] getMaster]

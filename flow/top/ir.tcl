@@ -41,20 +41,16 @@ set total 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  switch [$master getName] {
-    dm_tile {
-      set power [expr {$density * $area}]
-      set spare [expr {$spare - $area}]
-    }
-    fakeregfile_128x64 {
-      set power 1.5e-3
-      set spare [expr {$spare - $area}]
-    }
-    default {
-      lappend cells $inst $area
-      set cell_area [expr {$cell_area + $area}]
-      continue
-    }
+  if {[$master getName] eq "dm_tile"} {
+    set power [expr {$density * $area}]
+    set spare [expr {$spare - $area}]
+  } elseif {[$master getName] eq $memory_master} {
+    set power 1.5e-3
+    set spare [expr {$spare - $area}]
+  } else {
+    lappend cells $inst $area
+    set cell_area [expr {$cell_area + $area}]
+    continue
   }
   set_pdnsim_inst_power -inst [$inst getName] -power $power
   set total [expr {$total + $power}]

@@ -1,8 +1,9 @@
 source flow/common/kit.tcl
+source flow/top/memory.tcl
 
 set build $::env(BUILD_DIR)
-set macro_lefs [list $kit_dir/lef/fakeregfile_128x64.lef $::env(TILE_VIEWS)/dm_tile.lef]
-set macro_libs [list $kit_dir/lib/NLDM/fakeregfile_128x64.lib $::env(TILE_VIEWS)/dm_tile_SS.lib]
+set macro_lefs [list $memory_lef $::env(TILE_VIEWS)/dm_tile.lef]
+set macro_libs [list $memory_lib $::env(TILE_VIEWS)/dm_tile_SS.lib]
 
 proc read_views {} {
   global kit_tech_lef kit_cell_lefs macro_lefs
@@ -79,11 +80,10 @@ proc open_stage {stage} {
 
 # both corners of sign-off, each with the tile's view of that corner; the SRAM has its typical view in both
 proc read_corners {} {
-  global kit_dir
+  global memory_lib
   define_corners SS FF
   foreach corner {SS FF} {
-    foreach lib [concat [kit_libs $corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib \
-                   $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
+    foreach lib [concat [kit_libs $corner] $memory_lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
       read_liberty -corner $corner $lib
     }
   }
@@ -91,13 +91,13 @@ proc read_corners {} {
 
 # The corners' own scenes time func mode, and two more time shift mode. The SDC takes its mode from DM_MODE.
 proc read_modes {} {
-  global kit_dir
+  global memory_lib
   if {"shift_SS" ni [lmap scene [get_scenes *] {$scene name}]} {
     set_mode func
     set_mode shift
     foreach corner {SS FF} {
-      define_scene shift_$corner -mode shift -liberty [concat [kit_libs $corner] \
-        $kit_dir/lib/NLDM/fakeregfile_128x64.lib $::env(TILE_VIEWS)/dm_tile_$corner.lib]
+      define_scene shift_$corner -mode shift -liberty [concat [kit_libs $corner] $memory_lib \
+        $::env(TILE_VIEWS)/dm_tile_$corner.lib]
     }
   }
   foreach mode {func shift} {

@@ -29,7 +29,7 @@ define_pdn_grid -macro -name tiles -cells dm_tile -voltage_domains CORE -grid_ov
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: the M7 straps drop onto their M4 supply pins
-define_pdn_grid -macro -name srams -cells fakeregfile_128x64 -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -macro -name srams -cells $memory_master -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch 0.078
 
 pdngen

@@ -5,7 +5,7 @@ if {[file exists $build/$stage.spef]} {
   # a routed stage on its own extraction, with propagated clocks and the port budgets from the tree's mean
   # arrival, in the session's one mode and corner as at sign-off
   set corner $::env(CORNER)
-  foreach lib [concat [kit_libs $corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
+  foreach lib [concat [kit_libs $corner] $memory_lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
     read_liberty $lib
   }
   read_db $build/$stage.odb

@@ -4,9 +4,10 @@ TOP := build/top
 TILE_VIEWS := views
 TOP_RTL := rtl/dm_pkg.sv rtl/dm_chan_pkg.sv rtl/dm_sync.sv rtl/dm_clkgate.sv rtl/dm_lockup.sv rtl/dm_select.sv \
   rtl/dm_libram.sv rtl/dm_feeder.sv rtl/dm_fabric_link.sv rtl/dm_ahb.sv rtl/gokarna_dm.sv
-TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/dm_tile_SS.lib
+TOP_MACRO_LIBS = $(MEMORY_LIB) $(TILE_VIEWS)/dm_tile_SS.lib
 TOP_NETLIST ?= $(TOP)/synth/gokarna_dm.v
-TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(TILE_VIEWS)/dm_tile.lef $(TILE_VIEWS)/dm_tile_SS.lib
+TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(MEMORY_SESSION) $(TILE_VIEWS)/dm_tile.lef \
+  $(TILE_VIEWS)/dm_tile_SS.lib
 top_env = BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS) NETLIST=$(TOP_NETLIST) SDC_FILE=sdc/gokarna_dm.sdc DM_MODE=func
 
 # the top whose final layout the project's checks read: release 1.0's, the ECO's (CHECK_TOP=build/eco) or the
@@ -109,7 +110,7 @@ check-floorplan: $(CHECK_TOP)/final.def $(TILE_FINAL).def flow/check_floorplan.p
 
 # the sixteen chains through the tiles' own
 top-chains: $(TOP)/stitch.def $(TILE_FINAL).def
-	python3 checks/chains.py $(TOP)/stitch.def --liberty $(KIT_SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	python3 checks/chains.py $(TOP)/stitch.def --liberty $(KIT_SS_LIBS) $(MEMORY_LIB) \
 	  --chains 16 --block dm_tile=$(TILE_FINAL).def
 
 # picture of the routed top for the documents, cut to a small palette
@@ -174,3 +175,17 @@ port-timing: checks/port_timing.tcl $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.sp
 	  $(check_env) STAGE=final CORNER=$$corner $(LAYOUT) $< > $(PORTS)/func_$$corner.log 2>&1 || { tail -n 5 $(PORTS)/func_$$corner.log; exit 1; }; \
 	  grep -E '^(FIGURE|port timing)' $(PORTS)/func_$$corner.log; \
 	done
+
+# the constraints of the single-port top, generated from release 1.0's with its memory and committed;
+# memory-sdc-check fails where the committed file differs from what the generator gives (written on request
+# only, never as a prerequisite, so that no build stage follows the generator's date)
+MEMORY_SDC_MASTER := fakeram7_256x32
+MEMORY_SDC_COMMITTED ?= sdc
+.PHONY: memory-sdc memory-sdc-check
+memory-sdc:
+	flow/top/memory_sdc.sh sdc/gokarna_dm.sdc $(MEMORY_SDC_MASTER) > sdc/gokarna_dm_sp.sdc.new
+	mv sdc/gokarna_dm_sp.sdc.new sdc/gokarna_dm_sp.sdc
+memory-sdc-check:
+	flow/top/memory_sdc.sh sdc/gokarna_dm.sdc $(MEMORY_SDC_MASTER) | cmp -s - $(MEMORY_SDC_COMMITTED)/gokarna_dm_sp.sdc \
+	  && echo "PASS memory-sdc: $(MEMORY_SDC_COMMITTED)/gokarna_dm_sp.sdc" \
+	  || { echo "FAIL memory-sdc: $(MEMORY_SDC_COMMITTED)/gokarna_dm_sp.sdc differs from flow/top/memory_sdc.sh sdc/gokarna_dm.sdc $(MEMORY_SDC_MASTER)"; exit 1; }

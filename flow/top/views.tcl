@@ -3,7 +3,7 @@ source flow/top/load.tcl
 # the final layout on its own extraction, one corner a session, each with the tile's view of that corner
 set corner $::env(CORNER)
 set ::clock_tree_built 1
-foreach lib [concat [kit_libs $corner] $kit_dir/lib/NLDM/fakeregfile_128x64.lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
+foreach lib [concat [kit_libs $corner] $memory_lib $::env(TILE_VIEWS)/dm_tile_$corner.lib] {
   read_liberty $lib
 }
 read_db $build/final.odb

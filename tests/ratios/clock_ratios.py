@@ -11,11 +11,13 @@ import sys
 import time
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "top"))
 from netlist import CheckError, run
+import memory
 
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)))
 CELL_MODELS = "sim/asap7_cells.sv"
-MACRO_MODELS = {"fakeregfile_128x64": "sim/fakeregfile_128x64.sv"}
+MACRO_MODELS = {master: row.model for master, row in memory.read_table().items()}
 RUN_LINE = re.compile(r"^run \S+, clk period ([\d.]+) ns, hclk period ([\d.]+) ns", re.M)
 PROBE_LINE = re.compile(r"^CLOCKS \S+: clk period ([\d.]+) ns, hclk period ([\d.]+) ns", re.M)
 LATENCY_LINE = re.compile(r"^FIGURE latency_cycles (\d+)\s*$", re.M)

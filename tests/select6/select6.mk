@@ -15,7 +15,7 @@ select6_bench = tests/select6/dm_tile_stub.sv tests/select6/select6_tb.sv
 # $(call select6_run,SOURCE,OUT): the design's files in design.json's order and any that a patch adds after
 # them, the tile's replaced by the stand-in; fails on a mismatch, a hang or a log without its verdict. The
 # recipe holds no single quote, so that it also runs under sh -c.
-select6_run = mkdir -p $(2) && printf "%s\n" sim/asap7_cells.sv sim/fakeregfile_128x64.sv \
+select6_run = mkdir -p $(2) && printf "%s\n" sim/asap7_cells.sv $(MEMORY_MODEL) \
     $(call select6_design,$(1)) > $(2)/files.f && \
   for file in $(1)/rtl/*.sv; do \
     case " $(call select6_design,$(1)) $(1)/rtl/dm_tile.sv " in *" $$file "*) ;; *) echo $$file >> $(2)/files.f ;; esac; \
