@@ -399,4 +399,5 @@ include tests/gds/gds.mk
 include tests/spares/spares.mk
 include checks/hold_groups.mk
 include dm6/dm6.mk
+include sp/sp.mk
 include sp/bench.mk
