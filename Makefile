@@ -9,6 +9,7 @@ include flow/top/top.mk
 include flow/eco/eco.mk
 include tests/ratios/ratios.mk
 include tests/link/link.mk
+include tests/link/link_sp.mk
 include tests/select6/select6.mk
 
 TILE := build/tile
@@ -401,3 +402,4 @@ include checks/hold_groups.mk
 include dm6/dm6.mk
 include sp/sp.mk
 include sp/bench.mk
+include sp/top.mk

@@ -19,7 +19,14 @@ module link_reset_tb;
   localparam int ASK_NV_READ = 2;
   localparam int ASK_NV_CLEAR = 3;
   localparam int ASK_READBACK = 4;
+`ifdef DM_SINGLE_PORT
+  localparam int ASK_LIB_WRITE = 5;
+  localparam int KINDS = 6;
+  localparam int NEXT_KINDS = 5;
+  localparam int NEXT_KIND [NEXT_KINDS] = '{ASK_COMMIT, ASK_LIB_READ, ASK_NV_READ, ASK_NV_CLEAR, ASK_LIB_WRITE};
+`else
   localparam int KINDS = 5;
+`endif
 
   // outcomes of one request
   localparam int NONE = 0;
@@ -41,6 +48,9 @@ module link_reset_tb;
     logic [7:0] enables;
     logic [6:0] entry;
     logic       half;
+`ifdef DM_SINGLE_PORT
+    logic [31:0] data;
+`endif
   } command_t;
 
   typedef struct packed {
@@ -96,6 +106,9 @@ module link_reset_tb;
   logic [2:0]  op_code = OP_NV_READ;
   logic [6:0]  op_entry = 7'd0;
   logic        op_half = 1'b0;
+`ifdef DM_SINGLE_PORT
+  logic [31:0] op_wdata = 32'd0;
+`endif
   logic        abort_clear = 1'b0;
   logic        pending;
   logic        aborted;
@@ -126,6 +139,9 @@ module link_reset_tb;
     .op_code        (op_code),
     .op_entry       (op_entry),
     .op_half        (op_half),
+`ifdef DM_SINGLE_PORT
+    .op_wdata       (op_wdata),
+`endif
     .abort_clear    (abort_clear),
     .pending        (pending),
     .aborted        (aborted),
@@ -142,6 +158,9 @@ module link_reset_tb;
     .hold_enables   (hold.enables),
     .hold_entry     (hold.entry),
     .hold_half      (hold.half),
+`ifdef DM_SINGLE_PORT
+    .hold_wdata     (hold.data),
+`endif
     .ack            (ack),
     .crst           (crst),
     .result_data    (result_data),
@@ -151,10 +170,19 @@ module link_reset_tb;
 
   // compute side: the release's own feeder behind the compute reset synchronizer, as in the top
   logic        core_rst_n;
+`ifdef DM_SINGLE_PORT
+  logic [1:0]  lib_ce;
+  logic        lib_we;
+  logic [7:0]  lib_addr;
+  logic [31:0] lib_wdata;
+  logic [31:0] lib_rdata_0;
+  logic [31:0] lib_rdata_1;
+`else
   logic [1:0]  lib_ren;
   logic [6:0]  lib_raddr;
   logic [63:0] lib_rdata_0;
   logic [63:0] lib_rdata_1;
+`endif
   logic [56:0] prm_data;
   logic [7:0]  prm_load;
   logic        prm_commit;
@@ -180,13 +208,23 @@ module link_reset_tb;
     .hold_enables (hold.enables),
     .hold_entry   (hold.entry),
     .hold_half    (hold.half),
+`ifdef DM_SINGLE_PORT
+    .hold_wdata   (hold.data),
+`endif
     .ack          (ack),
     .crst         (crst),
     .result_data  (result_data),
     .result_known (result_known),
     .result_copy  (result_copy),
+`ifdef DM_SINGLE_PORT
+    .lib_ce       (lib_ce),
+    .lib_we       (lib_we),
+    .lib_addr     (lib_addr),
+    .lib_wdata    (lib_wdata),
+`else
     .lib_ren      (lib_ren),
     .lib_raddr    (lib_raddr),
+`endif
     .lib_rdata_0  (lib_rdata_0),
     .lib_rdata_1  (lib_rdata_1),
     .prm_data     (prm_data),
@@ -205,6 +243,28 @@ module link_reset_tb;
     return half ? word[63:32] : word[31:0];
   endfunction
 
+`ifdef DM_SINGLE_PORT
+  // both copies, each in its single-port memory with the memory's model
+  dm_libram u_lib_0 (
+    .clk     (clk),
+    .ce      (lib_ce[0]),
+    .we      (lib_we),
+    .addr    (lib_addr),
+    .wdata   (lib_wdata),
+    .rdata   (lib_rdata_0),
+    .scan_en (1'b0)
+  );
+
+  dm_libram u_lib_1 (
+    .clk     (clk),
+    .ce      (lib_ce[1]),
+    .we      (lib_we),
+    .addr    (lib_addr),
+    .wdata   (lib_wdata),
+    .rdata   (lib_rdata_1),
+    .scan_en (1'b0)
+  );
+`else
   // library read ports, one cycle from enable to data as the memory's model
   always @(posedge clk) begin
     if (lib_ren[0])
@@ -212,6 +272,7 @@ module link_reset_tb;
     if (lib_ren[1])
       lib_rdata_1 <= library_entry(1'b1, lib_raddr);
   end
+`endif
 
   // run control
   real         period_ns;
@@ -253,12 +314,19 @@ module link_reset_tb;
       ASK_LIB_READ: return "library read";
       ASK_NV_READ:  return "NOVALID read";
       ASK_NV_CLEAR: return "NOVALID clear";
+`ifdef DM_SINGLE_PORT
+      ASK_LIB_WRITE: return "library write";
+`endif
       default:      return "read-back";
     endcase
   endfunction
 
   function automatic bit is_op(input int kind);
+`ifdef DM_SINGLE_PORT
+    return kind == ASK_LIB_READ || kind == ASK_LIB_WRITE || kind == ASK_NV_READ || kind == ASK_NV_CLEAR;
+`else
     return kind == ASK_LIB_READ || kind == ASK_NV_READ || kind == ASK_NV_CLEAR;
+`endif
   endfunction
 
   // clocks; hclk stretches one low phase when asked, to start again at a set delay after a clk rise
@@ -418,6 +486,125 @@ module link_reset_tb;
     clk_last_hold = hold;
   end
 
+`ifdef DM_SINGLE_PORT
+  // What each word of both copies holds, word {copy, entry, half}. A held write that ends in ERROR may or may not
+  // have written its word, so that word is settled from the memory at the end of the point.
+  logic [31:0] contents [512];
+  bit          unsure = 1'b0;
+  int          unsure_word;
+  logic [31:0] unsure_old;
+  logic [31:0] unsure_new;
+  bit          unsure_read = 1'b0;
+  logic [31:0] unsure_seen;
+  string       written [int];
+  int          same_word = -1;
+  logic [31:0] write_value;
+  int          held_old = 0;
+  int          held_new = 0;
+
+  function automatic int word_of(input logic copy_bit, input logic [6:0] entry, input logic half);
+    return int'({copy_bit, entry, half});
+  endfunction
+
+  function automatic logic [31:0] stored(input int word);
+    return word >= 256 ? u_lib_1.u_ram.mem[word - 256] : u_lib_0.u_ram.mem[word];
+  endfunction
+
+  function automatic void store(input int word, input logic [31:0] value);
+    if (word >= 256)
+      u_lib_1.u_ram.mem[word - 256] = value;
+    else
+      u_lib_0.u_ram.mem[word] = value;
+  endfunction
+
+  task automatic load_library();
+    foreach (contents[word]) begin
+      contents[word] = library_word(word >= 256, 7'(word / 2), word[0]);
+      store(word, contents[word]);
+    end
+  endtask
+
+  // the new word differs from the old one in every bit, so that a torn write shows; a write after one that ended
+  // in ERROR differs from both of its values
+  function automatic logic [31:0] write_data(input int word);
+    if (unsure && word == unsure_word)
+      return unsure_old ^ 32'h0f0f_0f0f;
+    return ~contents[word];
+  endfunction
+
+  function automatic void write_done(input command_t want, input run_t run);
+    int word = word_of(!copy, want.entry, want.half);
+    if (run.command.entry != want.entry || run.command.half != want.half || run.command.copy != !copy
+        || run.command.data !== want.data)
+      fail("completion matches a run", $sformatf("write of %h to entry %0d half %0d of copy %0d ran as %h to entry %0d half %0d copy %0d",
+                     want.data, want.entry, want.half, !copy, run.command.data, run.command.entry, run.command.half,
+                     run.command.copy));
+    contents[word] = want.data;
+    written[word] = "in OKAY";
+    if (unsure && word == unsure_word)
+      unsure = 1'b0;
+  endfunction
+
+  function automatic void write_refused(input command_t want, input bit held);
+    int word = word_of(!copy, want.entry, want.half);
+    if (!held) begin
+      written[word] = "in ERROR with crst_now 1 in its data phase";
+      return;
+    end
+    written[word] = "in ERROR while held";
+    unsure = 1'b1;
+    unsure_word = word;
+    unsure_old = contents[word];
+    unsure_new = want.data;
+    unsure_read = 1'b0;
+  endfunction
+
+  function automatic void read_check(input command_t want, input logic [31:0] data);
+    int word = word_of(!copy, want.entry, want.half);
+    if (unsure && word == unsure_word) begin
+      if (data !== unsure_old && data !== unsure_new)
+        fail("returned data", $sformatf("library read of a word whose write ended in ERROR returned %h, expected the old %h or the new %h",
+                       data, unsure_old, unsure_new));
+      unsure_read = 1'b1;
+      unsure_seen = data;
+    end else if (data !== contents[word]) begin
+      fail("returned data", $sformatf("library read returned %h, expected %h", data, contents[word]));
+    end
+  endfunction
+
+  // both copies word by word once the point has settled; a word found wrong is put back, so that the next point
+  // starts from known contents
+  function automatic void check_library();
+    foreach (contents[word]) begin
+      logic [31:0] value = stored(word);
+      string name = $sformatf("word %0d of copy %0d", word % 256, word / 256);
+      if (unsure && word == unsure_word) begin
+        if (value === unsure_old || value === unsure_new) begin
+          if (unsure_read && value !== unsure_seen)
+            fail("written word", $sformatf("%s holds %h, a read after the reset returned %h", name, value, unsure_seen));
+          held_old += value === unsure_old;
+          held_new += value === unsure_new;
+          contents[word] = value;
+        end else begin
+          fail("written word", $sformatf("%s holds %h after its write ended in ERROR while held; it holds the old %h or the new %h",
+                         name, value, unsure_old, unsure_new));
+        end
+      end else if (value !== contents[word]) begin
+        if (written.exists(word))
+          fail("written word", $sformatf("%s holds %h after its last write ended %s; it holds %h", name, value, written[word],
+                         contents[word]));
+        else
+          fail("other words", $sformatf("%s holds %h, expected %h; no write of the point went to it", name, value,
+                         contents[word]));
+      end
+      if (stored(word) !== contents[word])
+        store(word, contents[word]);
+    end
+    unsure = 1'b0;
+    written.delete();
+  endfunction
+`endif
+
   // completions against what the compute side ran
   function automatic bit take_run(input logic [2:0] op, output run_t run);
     if (ran.size() == 0) begin
@@ -445,8 +632,14 @@ module link_reset_tb;
       if (run.command.entry != want.entry || run.command.half != want.half || run.command.copy != !copy)
         fail("completion matches a run", $sformatf("read of entry %0d half %0d of copy %0d ran as entry %0d half %0d copy %0d", want.entry,
                        want.half, !copy, run.command.entry, run.command.half, run.command.copy));
+`ifdef DM_SINGLE_PORT
+      read_check(want, data);
+    end else if (want.op == OP_LIB_WRITE) begin
+      write_done(want, run);
+`else
       if (data !== library_word(!copy, want.entry, want.half))
         fail("returned data", $sformatf("library read returned %h, expected %h", data, library_word(!copy, want.entry, want.half)));
+`endif
     end else if (want.op == OP_NV_READ && data !== run.data) begin
       fail("returned data", $sformatf("NOVALID read returned %h, expected %h", data, run.data));
     end
@@ -498,6 +691,15 @@ module link_reset_tb;
     want.half = tag[1];
     want.op = access.kind == ASK_COMMIT ? OP_COMMIT : access.kind == ASK_LIB_READ ? OP_LIB_READ
             : access.kind == ASK_NV_READ ? OP_NV_READ : access.kind == ASK_NV_CLEAR ? OP_NV_CLEAR : OP_READBACK;
+`ifdef DM_SINGLE_PORT
+    if (access.kind == ASK_LIB_WRITE)
+      want.op = OP_LIB_WRITE;
+    if (same_word >= 0)
+      {want.entry, want.half} = 8'(same_word);
+    want.data = write_data(word_of(!copy, want.entry, want.half));
+    if (access.kind == ASK_LIB_WRITE)
+      write_value = want.data;
+`endif
     access.want = want;
     access.asked = n;
     access.state = OPEN;
@@ -508,6 +710,10 @@ module link_reset_tb;
       access.decided = n;
       access.free_from = n + 2;
       access.state = CLOSING;
+`ifdef DM_SINGLE_PORT
+      if (access.kind == ASK_LIB_WRITE)
+        write_refused(want, 1'b0);
+`endif
     end else if (access.kind == ASK_COMMIT) begin
       commit_go = 1'b1;
       commit_copy = want.copy;
@@ -546,6 +752,10 @@ module link_reset_tb;
         access.free_from = n + 2;
         access.state = CLOSING;
         drop_run(access.want.op);
+`ifdef DM_SINGLE_PORT
+        if (access.kind == ASK_LIB_WRITE)
+          write_refused(access.want, 1'b1);
+`endif
       end
     end else if (access.kind == ASK_COMMIT) begin
       if (n == access.asked + 1 && !pending)
@@ -837,6 +1047,9 @@ module link_reset_tb;
     fabric_sample_t sample;
 
     point_failed = 1'b0;
+`ifdef DM_SINGLE_PORT
+    same_word = -1;
+`endif
     first = '{kind: first_kind, state: IDLE, outcome: NONE, asked: -1, decided: -1, free_from: -1, want: '0};
     next = '{kind: next_kind, state: IDLE, outcome: NONE, asked: -1, decided: -1, free_from: -1, want: '0};
 
@@ -922,6 +1135,10 @@ module link_reset_tb;
       // new requests
       if (edge_number == FIRST_EDGE)
         ask(first, edge_number, tag);
+`ifdef DM_SINGLE_PORT
+      if (first.kind == ASK_LIB_WRITE && first.state != IDLE)
+        same_word = int'({first.want.entry, first.want.half});
+`endif
       if (edge_number == pin_edge)
         pin_asked = 1'b1;
       if (pin_edge >= 0 && next.state == IDLE && reset_over && first.state == DONE && rst_n
@@ -933,7 +1150,17 @@ module link_reset_tb;
       // library reads wait while a commit is pending or before the read-back
       op_valid = ((first.state == OPEN || first.state == CLOSING && first.outcome == OKAY) && is_op(first.kind))
               || ((next.state == OPEN || next.state == CLOSING && next.outcome == OKAY) && is_op(next.kind));
+`ifdef DM_SINGLE_PORT
+      op_valid = op_valid && !crst_now && !((op_code == OP_LIB_READ || op_code == OP_LIB_WRITE) && (pending || !synced));
+
+      // hwdata is the write's own through its data phase and changes at every edge outside it
+      op_wdata = 32'(edge_number) * 32'h9e37_79b9;
+      if (first.kind == ASK_LIB_WRITE && (first.state == OPEN || first.state == CLOSING)
+          || next.kind == ASK_LIB_WRITE && (next.state == OPEN || next.state == CLOSING))
+        op_wdata = write_value;
+`else
       op_valid = op_valid && !crst_now && !(op_code == OP_LIB_READ && (pending || !synced));
+`endif
 
       last_pending = pending;
       last_aborted = aborted;
@@ -954,6 +1181,9 @@ module link_reset_tb;
       h2 = h2_of_point;
     end
     check_registers();
+`ifdef DM_SINGLE_PORT
+    check_library();
+`endif
     if (ran.size() != 0)
       fail("ran and never completed", $sformatf("%0d operations ran in the compute domain and never completed, the first op %0d", ran.size(),
                      ran[0].command.op));
@@ -1001,6 +1231,10 @@ module link_reset_tb;
     $timeformat(-9, 3, " ns", 12);
     $display("run link_reset_sweep, clk period %0.3f ns, hclk period %0.3f ns, %0d phases", period_ns,
              hclk_period_ns, phase_steps);
+`ifdef DM_SINGLE_PORT
+    $display("link_reset_sweep: single-port library, library writes through the link");
+    load_library();
+`endif
 
     watchdog_ns = 1.0 * KINDS * LENGTHS * phase_steps * 64 * POINT_EDGES * hclk_period_ns;
     fork
@@ -1042,7 +1276,11 @@ module link_reset_tb;
         end
         for (int length = 0; length < LENGTHS; length++) begin
           for (int pin_edge = 1; pin_edge <= plan_sync + AFTER_EDGES; pin_edge++) begin
+`ifdef DM_SINGLE_PORT
+            automatic int next_kind = NEXT_KIND[(pin_edge + phase + length) % NEXT_KINDS];
+`else
             automatic int next_kind = (pin_edge + phase + length) % 4;
+`endif
             automatic int was_failed = failed_points;
             tag++;
             point_name = $sformatf("%s, phase %0d of %0d, reset of %0d clk, pin low after edge %0d (req rises %s, ack_sync falls %s), then %s",
@@ -1078,6 +1316,10 @@ module link_reset_tb;
     foreach (fall_bins[bin])
       covered += fall_bins[bin] != 0;
     $display("link_reset_sweep: crst fell in %0d of 16 sixteenths of the hclk period", covered);
+`ifdef DM_SINGLE_PORT
+    $display("link_reset_sweep: library writes that ended in ERROR while held left %0d words old, %0d new", held_old,
+             held_new);
+`endif
     if (failures == 0) begin
       $display("link_reset_sweep: %0d points, %0d handshakes, all passed", points, handshakes);
     end else begin
