@@ -316,4 +316,41 @@ if {$total != $stored || $buffers != $stored || [llength $unplaced]} {
   puts "FAIL hold groups $corner: $total of $stored hold buffers in a group, [llength $unplaced] in none"
   exit 1
 }
+
+# HOLD_CEILINGS: ceilings of the plan, each "GLOBS=COUNT" over the groups that the globs match, or "total=COUNT",
+# separated by semicolons
+if {[info exists ::env(HOLD_CEILINGS)]} {
+  set over 0
+  foreach entry [split $::env(HOLD_CEILINGS) ";"] {
+    lassign [split [string trim $entry] =] globs ceiling
+    if {![string is integer -strict $ceiling]} {
+      puts "FAIL hold groups $corner: bad ceiling '$entry'"
+      exit 1
+    }
+    if {$globs eq "total"} {
+      set count $total
+    } else {
+      set matched [lmap group $groups {
+        expr {[llength [lmap glob $globs {expr {[string match $glob $group] ? 1 : [continue]}}]] ? $group : [continue]}
+      }]
+      if {![llength $matched]} {
+        puts "FAIL hold groups $corner: ceiling '$globs' matches no group"
+        exit 1
+      }
+      set count 0
+      foreach group $matched {
+        incr count [expr {[dict exists $placed $group] ? [llength [dict get $placed $group]] : 0}]
+      }
+    }
+    puts "hold ceiling $globs: $count buffers, at most $ceiling"
+    if {$count > $ceiling} {
+      puts "hold ceiling $globs: over by [expr {$count - $ceiling}]"
+      incr over
+    }
+  }
+  if {$over} {
+    puts "FAIL hold groups $corner: $over ceilings exceeded"
+    exit 1
+  }
+}
 puts "PASS hold groups $corner: $total of $stored hold buffers in a group"
