@@ -21,6 +21,9 @@ module shift_tb;
   logic hresp;
   int fill_cycles;
   int measure_cycles;
+`ifdef DM_WORD_LIBRARY
+  logic [63:0] library_image [128];
+`endif
 
   // the tester holds the functional ports still and runs both clocks at the shift rate
   gokarna_dm dut (
@@ -59,9 +62,20 @@ module shift_tb;
       measure_cycles = 2000;
 
     // The SRAMs are loaded with the library as after a bus load, so that the reads that the random state starts
-    // return data. The names are those of the routed netlist.
+    // return data. The names are those of the routed netlist. DM_WORD_LIBRARY is a top whose memories hold one
+    // 32-bit word of an entry per address, the low word first.
+`ifdef DM_WORD_LIBRARY
+    $readmemh("tests/cases/library.hex", library_image);
+    foreach (library_image[entry]) begin
+      for (int half = 0; half < 2; half++) begin
+        dut.\u_lib_0.u_ram .mem[2 * entry + half] = library_image[entry][32 * half +: 32];
+        dut.\u_lib_1.u_ram .mem[2 * entry + half] = library_image[entry][32 * half +: 32];
+      end
+    end
+`else
     $readmemh("tests/cases/library.hex", dut.\u_lib_0.u_ram .mem);
     $readmemh("tests/cases/library.hex", dut.\u_lib_1.u_ram .mem);
+`endif
 
     $display("run shift, %0d fill and %0d measured cycles at %0.1f ns", fill_cycles, measure_cycles, PERIOD_NS);
     $display("FIGURE load_from_ns %0d", longint'(fill_cycles * PERIOD_NS));
