@@ -301,13 +301,13 @@ power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 
 # every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks.
 # Release 1.0 comes first, then the base tile of release 1.4, which release 1.5 reuses; then releases 1.1 and
-# 1.2, release 1.3 followed by release 1.5, and the rest of release 1.4 with its base, in streams side by side,
-# which share only what is built before them. After a change that moves a level's figures,
-# TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_, SP_, SE_, DM6_SIGNOFF_FLAGS) renews
-# runs/signoff.csv.
-SIGNOFF_STREAMS ?= 3
-.PHONY: signoff release handoff signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4 release-1v0-1v1 release-1v2-1v3 \
-  release-1v4
+# 1.2, release 1.3 followed by release 1.5, the rest of release 1.4 with its base, and release 1.6, in streams
+# side by side, which share only what is built before them; release 1.6's footprint, which reads release 1.4's
+# abstract, comes after them. After a change that moves a level's figures, TILE_SIGNOFF_FLAGS=--record or
+# TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_, SP_, SE_, DM6_, SPM_SIGNOFF_FLAGS) renews runs/signoff.csv.
+SIGNOFF_STREAMS ?= 4
+.PHONY: signoff release handoff signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4 signoff-1v6 release-1v0-1v1 \
+  release-1v2-1v3 release-1v4 release-1v6
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-handoff
@@ -317,10 +317,10 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
-	$(MAKE) eco top-views lp-src id-src dm6-src $(SE)/synth/gokarna_dm.v
+	$(MAKE) eco top-views lp-src id-src dm6-src sp-src $(SE)/synth/gokarna_dm.v
 	$(MAKE) spare-signoff-tile
-	$(MAKE) -j$(SIGNOFF_STREAMS) signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4
-	$(MAKE) lp-leakage
+	$(MAKE) -j$(SIGNOFF_STREAMS) signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4 signoff-1v6
+	$(MAKE) lp-leakage sp-footprint
 signoff-1v1-1v2:
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
@@ -331,11 +331,13 @@ signoff-1v3-1v5:
 signoff-1v4:
 	$(MAKE) spare-signoff-top
 	$(MAKE) spare-eco-all
+signoff-1v6:
+	$(MAKE) sp-all
 
 # the release bars of every level on the build that make signoff left, each run compared with runs/signoff.csv,
-# in three streams
+# in four streams
 release:
-	$(MAKE) -j$(SIGNOFF_STREAMS) release-1v0-1v1 release-1v2-1v3 release-1v4
+	$(MAKE) -j$(SIGNOFF_STREAMS) release-1v0-1v1 release-1v2-1v3 release-1v4 release-1v6
 release-1v0-1v1:
 	$(MAKE) tile-signoff TILE_SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(TILE)/signoff-release
 	$(MAKE) top-signoff TOP_SIGNOFF_FLAGS=--release TOP_SIGNOFF_OUT=$(TOP)/signoff-release
@@ -347,6 +349,8 @@ release-1v2-1v3:
 release-1v4:
 	$(MAKE) spare-release
 	$(MAKE) spare-eco-release
+release-1v6:
+	$(MAKE) sp-release
 
 # Hand-off views of both levels: GDS, abstract, timing views at each corner, the routed netlist with its scan
 # flops and lockups, and the extraction and the constraints of each mode and corner as sign-off read them, which
@@ -389,6 +393,7 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	$(MAKE) spare-handoff
 	$(MAKE) spare-eco-handoff
 	$(MAKE) dm6-handoff
+	$(MAKE) sp-handoff
 
 # release 1.2, the 1200 MHz speed grade, and release 1.3, the power-recovered block; read last, since they take
 # the hand-off's definitions above

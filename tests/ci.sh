@@ -73,6 +73,12 @@ step dm6-src make dm6-src dm6-bench-before
 report dm6-src
 step dm6-function signoff run signoff/gokarna_dm6.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm6-function" &
 
+# release 1.6: the single-port patches still apply, the patched bench fails on release 1.4 as it must, its
+# constraints are those that the generator writes, and the function checks of the derivative's top
+step sp-src make sp-src sp-bench-before memory-sdc-check
+report sp-src
+step sp-function signoff run signoff/gokarna_dm_sp.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_sp-function" &
+
 # the benches at other clock ratios, and the faulty copies that they must catch
 step clock-ratios make clock-ratios
 report clock-ratios
@@ -92,6 +98,10 @@ report select6
 # must catch
 step link-reset-sweep make link-reset-sweep link-reset-sweep-faults
 report link-reset-sweep
+
+# release 1.6's link, feeder and memories with library writes under the same sweep, and its write-path faults
+step sp-link-sweep make sp-link-sweep sp-link-sweep-faults
+report sp-link-sweep
 
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off
 step tile-flow make ci-tile build/tile/place.odb
@@ -149,6 +159,15 @@ report dm6-top-early
 step dm6-budget make dm6-budget
 report dm6-budget
 
+# release 1.6: the derivative's top through placement with its memories, eight tiles and two single-port
+# memories in its netlist, its early sign-off, and its spare budget with the release bits
+step sp-top-flow make build/top_sp/place.odb build/top_sp/place.def sp-netlist
+report sp-top-flow
+step sp-top-early signoff run signoff/gokarna_dm_sp.toml --early build/top_sp/place.def -j "$THREADS" --out "$logs/gokarna_dm_sp-early"
+report sp-top-early
+step sp-budget make sp-budget
+report sp-budget
+
 # floorplan and scan targets of the placed design, and the project's own checks
 step floorplan make check-floorplan-ci
 report floorplan
@@ -169,6 +188,7 @@ report spare-tile-function
 report spare-top-function
 report spare-eco-function
 report dm6-function
+report sp-function
 
 [ "${#missed[@]}" -eq 0 ] || echo "missed: ${missed[*]}"
 echo "$passed passed, $failed failed"
