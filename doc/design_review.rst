@@ -6,7 +6,8 @@ each finding came with a concrete failing case. Findings R1 to R11 are from
 that review. A second review of the revised reset and crossing design gave S1
 to S4, the plan of release 1.4 (spare cells and the ``ID`` register) gave
 T1 to T5, and the plan of release 1.5 (six candidates in a shorter outline)
-gave R17 to R21. The last column names the testbench run, script or sign-off item that
+gave R17 to R21, and the plan of release 1.6 (single-port library memories) gave
+R22 to R26. The last column names the testbench run, script or sign-off item that
 exercises each case. It records where a case is covered, not a result.
 
 .. list-table::
@@ -258,3 +259,66 @@ exercises each case. It records where a case is covered, not a result.
      - the spare map of the derivative's top (``make dm6-spares``: each bit's
        gate, both ties, its value, a tie moved away must fail); the structure
        check of its sign-off
+   * - R22
+     - The kit's single-port 128 x 64 memory has no write mask. A 32-bit
+       write of an entry's low word would overwrite its high word, which
+       holds S and E, and the next commit would load a wrong count and
+       energy.
+     - high
+     - Each copy is one ``fakeram7_256x32``, so one bus word of the library
+       is one memory word (entry e at words 2e and 2e + 1). The feeder reads
+       an entry's two words on consecutive cycles. Bay, die and pins stay
+       those of release 1.4.
+     - the ahb run of ``sp/bench.patch`` (every entry of set 14 written in
+       both words, one word rewritten, both read back and committed with a
+       swap, each candidate enabled alone); ``make sp-link-sweep`` (a
+       compute reset at each edge of a library write's handshake, the
+       written word and every other word checked)
+   * - R23
+     - A memory model that gives no read data would make every commit read
+       X in the bench, the gate-level runs, coverage and mutants. The kit's
+       Verilog of the memory ORs write data into the stored word and drives
+       its output to X whenever the memory is idle.
+     - high
+     - The project's model, ``sim/fakeram7_256x32.sv``, written from the
+       Liberty (read one cycle after ``ce_in``, whole-word write, output held
+       while idle, X after a write cycle), named as the configuration's
+       macro model and in every simulation list through the memory setting.
+     - the library read-back, swap and reset runs of the sign-off bench on
+       RTL and both netlists; ``make reset-x`` and the power runs on the
+       derivative
+   * - R24
+     - The memory's name and its ``rclk`` and ``wclk`` pins were written into
+       synthesis, the tree script, the hold-group, flat-timing, port-timing,
+       crossing and power checks, the simulation lists and the design files.
+       The derivative would have synthesized with the old Liberty, and the
+       tree and the checks would have stopped on a memory with one ``clk``.
+     - medium
+     - One setting, ``flow/top/memories.tsv`` with ``MEMORY``, names the
+       memory's master, clock pins, Liberty, LEF and model, and every file
+       that named the memory reads it, with the two-port memory as default.
+       ``sdc/gokarna_dm_sp.sdc`` is generated from ``sdc/gokarna_dm.sdc``.
+     - the routed DEF and SPEF of releases 1.0 to 1.5 byte-equal in the clean
+       run; ``make sp-checks``; ``make memory-sdc-check`` in CI
+   * - R25
+     - With the write port on ``clk``, the memory's 50 ps input hold against
+       a gated memory clock that arrives after the launching flops would fail
+       every input at FF, and the repair's buffers would have to fit beside a
+       pin edge with a pin every 0.144 um.
+     - medium
+     - Each memory gate is an ICGx8DC attached near the root of the ``clk``
+       tree, the feeder's flops stand back from the pin edge, each endpoint
+       group has a ceiling, and the total is at most 400.
+     - ``make hold-groups`` with the ceilings of the plan (seen to fail with
+       a ceiling of 1); sign-off hold at FF; routed DRC along the memory pin
+       edges in sign-off's drc check
+   * - R26
+     - A proposal to close release 1.5's mutants goal (27 of 30 against 28)
+       by a project proof that the third survivor changes no output, and to
+       set the goal to 27 from the same draw, would lower a goal to fit the
+       draw that it must meet, and the proof would stand in for the sign-off
+       command's own analysis of survivors.
+     - high
+     - Not adopted. Release 1.5 stays open on its mutants goal, listed in
+       ``signoff/pending`` with its cause.
+     - the README's status and the pending row

@@ -1280,25 +1280,33 @@ flops that drive the memory stand a few microns back from the pin edge, so
 that any hold buffer fits beside a pin edge with a pin every 0.144 um. The
 tiles' clock pins take the two BUFx4 of release 1.5, and hold repair adds no
 padding at ends that meet their margin. Hold buffers are counted by endpoint
-group (``make hold-groups``), each group within a ceiling:
+group (``make hold-groups``), and each group has a ceiling that the check
+enforces:
 
-===========================================  ===============  =======
-group                                        release 1.4      ceiling
-===========================================  ===============  =======
-memory inputs (address, data, enables)       474              40
-top flops behind the tiles                   518              30
-index inputs                                 157              160
-``hclk`` D                                   19               30
-scan SI                                      112              120
-other                                        43               50
-total                                        1,323            400
-===========================================  ===============  =======
+==============================================  ===========  =======
+endpoint group                                  release 1.4  ceiling
+==============================================  ===========  =======
+memory inputs (address, data, enables)          474          10
+``clk`` flop D (index inputs, tiles' outputs)   675          190
+``hclk`` flop D (holding register included)     19           70
+flop SI, both clocks                            112          120
+tile inputs, output ports, other                43           50
+total                                           1,323        400
+==============================================  ===========  =======
 
-The index inputs keep their 20 ps margin for the flat check, as in releases
-1.4 and 1.5 (122 to 157 buffers), and scan SI between chain neighbours on
-different branches take 38 to 112. The memory inputs and the tiles' outputs,
-which took 992 of release 1.4's buffers, are expected near zero, so the total
-is expected near 300.
+In release 1.4, 318 of the memory inputs' buffers were on the write data, which
+came straight from ``hwdata`` with its 0 ns minimum input delay. In the
+derivative ``hwdata`` reaches the 32 ``hold_wdata`` flops instead, which sit
+behind their gate and a leaf buffer, about 6 ps after the tree's mean arrival
+that the budget counts from at FF, so each bit takes up to two buffers. The
+``hclk`` D ceiling holds those 64 and release 1.4's 19 less the margin that the
+memory group no longer needs. The plan's first table put 40 on the memory
+inputs and 30 on ``hclk`` D, and the second attempt found 0 and 53 (see
+``runs/sp-1.rst``). The index inputs keep their 20 ps margin for the flat
+check, as in releases 1.4 and 1.5 (122 to 157 buffers), and SI pins between
+chain neighbours on different branches took 38 to 112. The memory inputs and
+the tiles' outputs, which took 992 of release 1.4's buffers, are expected near
+zero, so the total is expected near 300.
 
 Grid and IR. The grid of release 1.4, whose macro grid drops the M7 straps
 onto each memory's M4 straps, and release 1.4's bumps, since the die is the
