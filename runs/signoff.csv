@@ -141,6 +141,24 @@ gokarna_dm_lp,setup_slack_ns,0.094913
 gokarna_dm_lp,synth_cells,1856
 gokarna_dm_lp,timed_endpoints,4466
 gokarna_dm_lp,wire_length_um,100100
+gokarna_dm_sp,bench_latency_cycles,49
+gokarna_dm_sp,bench_load_from_ns,479
+gokarna_dm_sp,bench_load_to_ns,3481
+gokarna_dm_sp,bench_throughput_pct,100
+gokarna_dm_sp,cell_area_um2,516.365
+gokarna_dm_sp,core_area_um2,62212
+gokarna_dm_sp,die_area_um2,62748.4
+gokarna_dm_sp,excepted_endpoints,596
+gokarna_dm_sp,exceptions,23
+gokarna_dm_sp,hold_slack_ns,0.008639
+gokarna_dm_sp,latency_spread_cycles,0
+gokarna_dm_sp,max_delays_ns,11
+gokarna_dm_sp,period_ns,1
+gokarna_dm_sp,power_mw,98.9427
+gokarna_dm_sp,setup_slack_ns,0.087264
+gokarna_dm_sp,synth_cells,1981
+gokarna_dm_sp,timed_endpoints,4322
+gokarna_dm_sp,wire_length_um,95706.4
 gokarna_dm_spare,bench_latency_cycles,49
 gokarna_dm_spare,bench_load_from_ns,221
 gokarna_dm_spare,bench_load_to_ns,3223
