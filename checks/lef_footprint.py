@@ -81,6 +81,9 @@ def main():
     parser.add_argument("released", help="the released abstract")
     parser.add_argument("other", help="the abstract that must have the same footprint")
     parser.add_argument("--macro", required=True, help="the macro's name")
+    parser.add_argument("--supply-subset", action="store_true",
+                        help="supply pins (USE POWER or GROUND) may lose shapes but gain none, for a top whose "
+                             "macros cover rows whose rails the other abstract shows at its edge")
     arguments = parser.parse_args()
     try:
         released = read_macro(arguments.released, arguments.macro)
@@ -97,14 +100,32 @@ def main():
         differences.append(f"pin {pin} missing")
     for pin in sorted(set(other["pins"]) - set(released["pins"])):
         differences.append(f"pin {pin} added")
+    notes = []
     for pin in sorted(set(released["pins"]) & set(other["pins"])):
-        if released["pins"][pin] != other["pins"][pin]:
-            differences.append(f"pin {pin} {released['pins'][pin]} against {other['pins'][pin]}")
+        old = released["pins"][pin]
+        new = other["pins"][pin]
+        supply = old.get("USE") in ("POWER", "GROUND") and new.get("USE") == old.get("USE")
+        if arguments.supply_subset and supply:
+            same_kind = {key: value for key, value in old.items() if key != "shapes"} == \
+                {key: value for key, value in new.items() if key != "shapes"}
+            added = sorted(set(new["shapes"]) - set(old["shapes"]))
+            lost = sorted(set(old["shapes"]) - set(new["shapes"]))
+            if not same_kind or added:
+                differences.append(f"supply pin {pin}: {len(added)} shapes added, first {added[:3]}")
+            elif lost:
+                low = min(shape[1][1] for shape in lost)
+                high = max(shape[1][3] for shape in lost)
+                notes.append(f"supply pin {pin}: {len(lost)} of {len(old['shapes'])} shapes lost, "
+                             f"layers {sorted({shape[0] for shape in lost})}, y {low} to {high} um")
+        elif old != new:
+            differences.append(f"pin {pin} {old} against {new}")
 
     pins = len(released["pins"])
     shapes = sum(len(entry["shapes"]) for entry in released["pins"].values())
     print(f"lef_footprint: {arguments.macro} {released['SIZE'][0]} x {released['SIZE'][1]} um, {pins} pins with "
           f"{shapes} shapes in {arguments.released}")
+    for line in notes:
+        print(f"  {line}")
     if differences:
         for line in differences[:20]:
             print(f"  {line}")

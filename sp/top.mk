@@ -160,9 +160,16 @@ $(SPM)/views/gokarna_dm_%.lib: flow/top/views.tcl $(SPM)/final.odb $(SPM)/final.
 sp-views: $(SPM)/views/gokarna_dm.lef $(SPM)/views/gokarna_dm_SS.lib $(SPM)/views/gokarna_dm_TT.lib \
   $(SPM)/views/gokarna_dm_FF.lib
 
-# the top's abstract has the footprint and pins of release 1.4's, and so of release 1.0's
+# The top's abstract has the outline and signal pins of release 1.4's, and so of release 1.0's. The taller
+# memories cover rows whose M1 and M2 rails release 1.4's abstract shows at the west edge, so the supply pins
+# may lose those shapes and gain none; compared the other way round, they must fail.
 sp-footprint: $(SPM)/views/gokarna_dm.lef $(SE)/views/gokarna_dm.lef checks/lef_footprint.py
-	python3 checks/lef_footprint.py $(SE)/views/gokarna_dm.lef $(SPM)/views/gokarna_dm.lef --macro gokarna_dm
+	python3 checks/lef_footprint.py $(SE)/views/gokarna_dm.lef $(SPM)/views/gokarna_dm.lef --macro gokarna_dm \
+	  --supply-subset
+	$(EXPECT) fail sp-footprint-supply-added $(SPM)/views/footprint_reversed.log \
+	  'FAIL lef_footprint: .* differs from .* in 2 places' \
+	  python3 checks/lef_footprint.py $(SPM)/views/gokarna_dm.lef $(SE)/views/gokarna_dm.lef --macro gokarna_dm \
+	  --supply-subset
 
 # from RTL to the derivative's sign-off, checks and views; SPM_SIGNOFF_FLAGS=--record renews its rows of
 # runs/signoff.csv. The footprint reads release 1.4's abstract, so make signoff checks it after its streams.
