@@ -307,8 +307,9 @@ exercises each case. It records where a case is covered, not a result.
        pin edge with a pin every 0.144 um.
      - medium
      - Each memory gate is an ICGx8DC attached near the root of the ``clk``
-       tree, the feeder's flops stand back from the pin edge, each endpoint
-       group has a ceiling, and the total is at most 400.
+       tree, so the memory's clock comes ahead of the feeder's flops and its
+       inputs need no hold buffer at the pin edge. Each endpoint group has a
+       ceiling, and the total is at most 400.
      - ``make hold-groups`` with the ceilings of the plan (seen to fail with
        a ceiling of 1); sign-off hold at FF; routed DRC along the memory pin
        edges in sign-off's drc check

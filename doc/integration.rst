@@ -593,11 +593,12 @@ Hand-off views
 folder a level, those of release 1.0 under ``build/handoff-1.0/``, release 1.2,
 the 1200 MHz grade, under ``build/handoff-1.2/``, release 1.3 under
 ``build/handoff-1.3/``, the base of release 1.4 under ``build/handoff-1.4-base/``,
-release 1.4 under ``build/handoff-1.4/`` and release 1.5 under
-``build/handoff-1.5/``, from the build that ``make signoff`` leaves. The
-hand-offs of release 1.4, its base and release 1.5 add each level's spare map,
-release 1.4's the list of the masks that its ECO changed, and release 1.5's
-holds the base tile of release 1.4 beside its own top. The grade's folder holds the same files for its own
+release 1.4 under ``build/handoff-1.4/``, release 1.5 under
+``build/handoff-1.5/`` and release 1.6 under ``build/handoff-1.6/``, from the
+build that ``make signoff`` leaves. The hand-offs of release 1.4, its base and
+releases 1.5 and 1.6 add each level's spare map, release 1.4's the list of the
+masks that its ECO changed, and those of releases 1.5 and 1.6 hold the base tile
+of release 1.4 beside their own top. The grade's folder holds the same files for its own
 tile and top, with ``dm_tile_1200.sdc`` and ``gokarna_dm_1200.sdc`` as the
 source constraints (``runs/release-4.rst``: 32 files). The top of release 1.1 is the ECO top, and
 its tile is the tile of release 1.0. It reads the extraction and the

@@ -1276,8 +1276,8 @@ did. Each memory gate is therefore attached to the first net of the ``clk``
 tree, ahead of the feeder's flops, which then launch after the memory clock by
 most of the tree's insertion delay. The read data launch from the memory
 218 ps (240 ps derated) after its pin and have the whole cycle. The feeder's
-flops that drive the memory stand a few microns back from the pin edge, so
-that any hold buffer fits beside a pin edge with a pin every 0.144 um. The
+flops that drive the memory must stand a few microns back from the pin edge,
+so that any hold buffer fits beside a pin edge with a pin every 0.144 um. The
 tiles' clock pins take the two BUFx4 of release 1.5, and hold repair adds no
 padding at ends that meet their margin. Hold buffers are counted by endpoint
 group (``make hold-groups``), and each group has a ceiling that the check

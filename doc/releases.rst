@@ -557,7 +557,7 @@ fifth, and the figures of the README and of this document come from it.
 Hand-off views
 --------------
 
-``make handoff`` writes seven folders, one for each release and one for the
+``make handoff`` writes eight folders, one for each release and one for the
 base of release 1.4:
 
 .. list-table::
@@ -580,6 +580,8 @@ base of release 1.4:
      - release 1.4, the ECO top with the base's tile
    * - ``build/handoff-1.5/``
      - release 1.5, the six-candidate top with the base's tile
+   * - ``build/handoff-1.6/``
+     - release 1.6, the single-port top with the base's tile
 
 Each folder holds, for each level, the GDS, the LEF abstract, Liberty views at
 SS, TT and FF (each written in a session of its own with no port drivers), the
@@ -587,8 +589,8 @@ routed netlist with its scan flops and lockups, and the SPEF and the effective
 SDC of each mode and corner that sign-off read, with a ``SHA256SUMS`` manifest.
 ``build/handoff/changed-from-1.0.txt`` lists the files that release 1.1 changed:
 the top's GDS, netlist, three Liberty views and three extractions. The hand-offs
-of release 1.4, its base and release 1.5 add each level's spare map
-(``spares.tsv``, with release 1.5's release bits), and
+of release 1.4, its base and releases 1.5 and 1.6 add each level's spare map
+(``spares.tsv``, with the release bits of releases 1.5 and 1.6), and
 release 1.4's adds the list of the masks that its ECO changed
 (``masks-from-base.txt``). The table of files is in `integration.rst
 <integration.rst>`__, which also says what differs between the grades and what
@@ -660,11 +662,11 @@ Commands
      - the hold buffers of a routed top (``HOLD_TOP``) by endpoint group, with
        the worst and median path of each, at SS and FF
    * - ``make handoff``
-     - the hand-off views of the six releases and of the base of release 1.4
-       under ``build/handoff-1.0/``, ``build/handoff/`` (1.1),
+     - the hand-off views of the seven releases and of the base of release
+       1.4 under ``build/handoff-1.0/``, ``build/handoff/`` (1.1),
        ``build/handoff-1.2/``, ``build/handoff-1.3/``,
-       ``build/handoff-1.4-base/``, ``build/handoff-1.4/`` and
-       ``build/handoff-1.5/``
+       ``build/handoff-1.4-base/``, ``build/handoff-1.4/``,
+       ``build/handoff-1.5/`` and ``build/handoff-1.6/``
    * - ``make tile-final``, ``make top-final``, ``make eco``
      - one level from RTL to GDS, or the ECO on the routed top
    * - ``make tile-signoff``, ``make top-signoff``, ``make eco-signoff``
