@@ -294,6 +294,79 @@ bits can be changed by a metal-only change as in release 1.4: the spare map
 (``spares.tsv``) lists each bit's gate, its value and both ties, and moving the
 gate's A2 to the other tie changes the bit.
 
+Release 1.6, single-port library memories
+------------------------------------------
+
+Release 1.6 is release 1.4 with each copy of the library in one single-port
+``fakeram7_256x32`` on ``clk`` (``gokarna_dm_sp``), for a chip whose memory
+offering has no two-port memories. A chip takes release 1.4's base tile
+unchanged (``views/spare`` and its GDS) with the derivative's top, in release
+1.4's outline and with every signal pin where release 1.4 has it. Figures below
+come from the working build of ``runs/sp-2.rst``.
+
+.. list-table:: What release 1.6 changes against release 1.4
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.4
+     - release 1.6
+   * - outline, pins
+     - 496.584 x 126.360 um, release 1.0's pins
+     - the same outline and signal pins (``make sp-footprint``); the supply
+       pins' M1 and M2 rail ends at the west edge stop where the taller
+       memories cover the bay's rows
+   * - library memories
+     - two ``fakeregfile_128x64``, read port on ``clk``, write port on
+       ``hclk``
+     - two ``fakeram7_256x32`` (8.360 x 42.000 um), both on ``clk``, each
+       behind an ICGx8DC near the root of the ``clk`` tree
+   * - library write
+     - held while a commit is pending or SYNCED = 0, then no wait state,
+       never ERROR
+     - crosses to the compute domain and back: 6 wait states at 1.0 GHz and
+       500 MHz, as a library read, and ERROR while the compute domain is in
+       reset
+   * - compute domain's part of a commit
+     - 12 ``clk`` cycles
+     - 20 ``clk`` cycles
+   * - ``ID``
+     - 0x444D0014
+     - 0x444D0016
+   * - power at full load, TT
+     - 99.16 mW (tiles 8 x 11.69)
+     - 98.94 mW (tiles 8 x 11.69, memories 1.5 mW each)
+   * - ``clk`` setup at SS, hold at FF, top
+     - +72.0 and +12.2 ps
+     - +87.3 and +9.7 ps (+8.6 ps in shift mode)
+   * - ``out_valid`` clock to output in the Liberty views, SS, TT, FF
+     - 656, 490 and 396 ps
+     - 640, 475 and 380 ps
+   * - ports at SS, setup slack
+     - index +229.8, results +194.9, AHB-Lite +313.5 and +77.2 ps
+     - index +248.2, results +211.9, AHB-Lite +623.7 and +374.0 ps
+   * - hold buffers at the top
+     - 1,323
+     - 244
+   * - static IR drop at the top
+     - 0.95% on release 1.0's bumps
+     - 0.95% on the same bumps
+   * - scan
+     - 16 chains, 2,100 to 2,173 flops
+     - 16 chains, 2,104 to 2,139 flops, the ``hclk`` flops on chains 0 and 1
+   * - clocks, budgets, latency
+     - ``clk`` 1.0 GHz, ``hclk`` 500 MHz, 49 cycles
+     - the same
+
+No path enters a memory from ``hclk``. The crossings are those of release 1.4,
+and the holding register between the domains now also carries the write data
+(``u_link.hold_wdata``), under the same bound and qualification. The memories
+have a typical view only, so every path that touches them is an estimate, as
+for release 1.4. The simulation model of the memory is the project's own
+(``sim/fakeram7_256x32.sv``), written from its Liberty. The release bits of
+``ID`` can be changed by a metal-only change as in releases 1.4 and 1.5: the
+spare map lists each bit's gate, its value and both ties.
+
 Clocks
 ------
 
@@ -308,12 +381,12 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - tiles, feeder, selection, no-valid counter, SRAM read ports, index and
-       result ports
+     - tiles, feeder, selection, no-valid counter, SRAM read ports (in
+       release 1.6 both memories), index and result ports
    * - ``hclk``
      - 500 MHz
      - 100 MHz
-     - AHB-Lite slave, registers, SRAM write ports
+     - AHB-Lite slave, registers, SRAM write ports (none in release 1.6)
 
 The block assumes no phase or frequency relation between ``clk`` and ``hclk``.
 Every signal between them passes a synchronizer or is held stable by a

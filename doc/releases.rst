@@ -525,6 +525,101 @@ count came to 219 against 577 in release 1.1. The rest answer the memory's
 50 ps hold against ``hwdata`` and the feeder's address flops, the index inputs'
 margin for the flat check, and scan neighbours on different branches.
 
+Release 1.6, single-port library memories
+-----------------------------------------
+
+Release 1.6 is release 1.4 with each library copy in one single-port
+``fakeram7_256x32`` on ``clk``, for products whose memory offering has no
+two-port memories, on release 1.4's base tile reused unchanged as a hard macro,
+in release 1.4's outline and pins (`plan.rst <plan.rst>`__, Single-port
+derivative). It is signed off as ``gokarna_dm_sp`` (`signoff/gokarna_dm_sp.toml
+<../signoff/gokarna_dm_sp.toml>`__, ``make sp-all``, in ``build/top_sp``) with
+every limit and goal of ``gokarna_dm_spare``. Releases 1.0 to 1.5 keep their
+configurations, builds and figures. Figures are from the working build of
+`runs/sp-2.rst <../runs/sp-2.rst>`__.
+
+.. figure:: images/gokarna_dm_sp.png
+   :alt: gokarna_dm, release 1.6, routed
+
+   gokarna_dm, release 1.6, routed
+
+Specification first (`interface.rst <interface.rst>`__, Single-port derivative),
+then the bench patch (``sp/bench.patch``: a library write needs the compute
+domain, the commit's 20 ``clk`` cycles where the bench times it, ``ID``
+0x444D0016, and the R22 case in the ahb run), then the RTL patch
+(``sp/rtl.patch``: the memory wrapper, library writes through the holding
+register and the channel, the feeder's two reads per entry, ``ID`` with each
+release bit between two ties of its own) and the memory's model
+(``sim/fakeram7_256x32.sv``). One setting (``flow/top/memories.tsv`` and
+``MEMORY``) names the memory's master, clock pins, Liberty, LEF and model for
+every script and check, and releases 1.0 to 1.5 rebuilt with byte-equal routed
+DEF and SPEF. ``make sp-link-sweep`` swept a compute reset over every edge of
+the link's handshakes, library writes included, at six clock pairs (52,596
+points).
+
+.. list-table:: Release 1.6 against release 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4 (base)
+     - release 1.6
+   * - die area
+     - 62,748.4 um2
+     - 62,748.4 um2
+   * - power at TT, workload run
+     - 99.163 mW
+     - 98.943 mW
+   * - setup at SS, hold at FF, top
+     - +72.0, +12.2 ps
+     - +87.3, +9.7 ps (shift mode +8.6 ps)
+   * - flat timing, setup at SS and hold at FF
+     - +39.7, +8.1 ps
+     - +39.7, +8.1 ps
+   * - ports at SS: index, results, AHB-Lite in and out
+     - +229.8, +194.9, +313.5, +146.7 ps
+     - +248.2, +211.9, +623.7, +374.0 ps
+   * - hold buffers
+     - 1,323
+     - 244
+   * - top's placed cells; spare and tie cells
+     - 4,507; 426 (38.2 um2)
+     - 3,657; 426 (38.2 um2)
+   * - SLVT share: top, block
+     - 3.6%, 9.6%
+     - 2.7%, 9.6%
+   * - idle and quarter-load power
+     - 4.3%, 30.3%
+     - 4.4%, 30.3%
+   * - shift power
+     - 15.5%
+     - 15.5%
+   * - static IR drop at the top
+     - 0.95%
+     - 0.95%, on the same bumps
+   * - scan chains
+     - 16, 2,100 to 2,173 flops (3.48%)
+     - 16, 2,104 to 2,139 flops (1.6%)
+   * - library write, commit
+     - no wait state; 12 ``clk`` cycles
+     - 6 wait states, as a read; 20 ``clk`` cycles
+   * - latency, throughput, coverage
+     - 49 cycles, 100%, 100%
+     - the same
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Hold buffers. The memory inputs, which took 474 of release 1.4's 1,323, took
+none: each memory gate is an ICGx8DC near the root of the ``clk`` tree, so the
+memory's clock comes well before the feeder's flops launch. The tiles' outputs
+took none, as in release 1.5, behind two buffers in front of each tile's clock
+pin and with no padding at ends that meet the margin. What remains is the index
+inputs' margin for the flat check and the top's flops behind the tiles (143
+together), ``hwdata`` into the holding register (53, two buffers a bit, since
+those flops capture about 6 ps after the mean arrival that the budget counts
+from), SI pins of chain neighbours (43) and AHB-Lite inputs (5).
+
 Release commits
 ---------------
 
@@ -626,21 +721,25 @@ Commands
        compute reset and its faulty links; for release 1.5 its patches and the
        bench's failure on release 1.4, its function checks, the selection test
        on its sources, its top placed with its early sign-off and its spare
-       budget
+       budget; for release 1.6 its patches and the bench's failure on release
+       1.4, its generated constraints, its function checks, the link sweep with
+       library writes and its write-path faults, its top placed with its early
+       sign-off and its spare budget
    * - ``make signoff``
      - every level of release 1.0 from a clean checkout to GDS, the tile's
        views, both whole sign-offs and the project's scripts; then, side by
-       side in three streams, the ECO of release 1.1 with its whole sign-off
+       side in four streams, the ECO of release 1.1 with its whole sign-off
        and scripts followed by both levels of the 1200 MHz grade, both levels
        of release 1.3 with their whole sign-offs, scripts and footprint checks,
        and release 1.4 (its base's two levels, then the metal-only ECO) with
        their whole sign-offs, scripts, spare maps, changed masks and footprint
        checks, with release 1.4's base tile built before the streams and
-       release 1.5 after release 1.3; then the leakage at SS of releases 1.1
-       and 1.3
+       release 1.5 after release 1.3, and release 1.6 in a stream of its own;
+       then the leakage at SS of releases 1.1 and 1.3 and release 1.6's
+       footprint against release 1.4
    * - ``make release``
-     - the release bars of all eleven configurations on the build that ``make
-       signoff`` left, in three streams
+     - the release bars of all twelve configurations on the build that ``make
+       signoff`` left, in four streams
    * - ``make dm6-all``, ``make dm6-final``, ``make dm6-signoff``
      - release 1.5: the top from release 1.4's sources with the ``dm6/``
        patches to GDS on the base tile, its whole sign-off, ``make dm6-checks``
@@ -658,9 +757,32 @@ Commands
      - the six-candidate top's selection with stand-in tiles against the
        model (``SELECT6_SRC=build/top_dm6/src`` for release 1.5's sources), and
        the c + 3 pairing that it must catch
+   * - ``make sp-all``, ``make sp-final``, ``make sp-signoff``
+     - release 1.6: the top from release 1.4's sources with the ``sp/``
+       patches to GDS on the base tile, its whole sign-off, ``make sp-checks``
+       and its views; or the layout or the sign-off alone
+   * - ``make sp-checks``, ``make sp-footprint``
+     - the project's scripts on release 1.6 (netlist shape, chains, Vt, spare
+       budget and map with the release bits, floorplan, crossings, port timing,
+       flat timing, four-state reset, power ratios, shift power, hold buffers
+       by group with the plan's ceilings), each with its bad case; its abstract
+       against release 1.4's
+   * - ``make sp-src``, ``make sp-bench``, ``make sp-bench-before``
+     - release 1.4's sources with the ``sp/`` patches in ``build/top_sp/src``;
+       the twelve bench runs on them with the memory's model; the patched bench
+       on release 1.4, which must fail
+   * - ``make sp-link-sweep``, ``make sp-link-sweep-faults``
+     - release 1.6's link, feeder and memories under a compute reset at each
+       ``hclk`` edge of every handshake, library writes included, at six clock
+       pairs; and the four write-path faults that it must catch
+   * - ``make memory-sdc``, ``make memory-sdc-check``
+     - writes ``sdc/gokarna_dm_sp.sdc`` from ``sdc/gokarna_dm.sdc`` with the
+       memory's name; checks that the committed file is what the generator
+       gives
    * - ``make hold-groups``
      - the hold buffers of a routed top (``HOLD_TOP``) by endpoint group, with
-       the worst and median path of each, at SS and FF
+       the worst and median path of each, at SS and FF, and the ceilings of
+       ``HOLD_CEILINGS`` where a plan gives them
    * - ``make handoff``
      - the hand-off views of the seven releases and of the base of release
        1.4 under ``build/handoff-1.0/``, ``build/handoff/`` (1.1),
@@ -888,3 +1010,37 @@ Open items and known weaknesses
 - ``make select6`` holds each stand-in tile's result for the whole block and
   sends one block at a time, so it tests the selection, not its timing against
   the tiles' outputs.
+
+- Release 1.6's plan first put a ceiling of 40 hold buffers on the memory
+  inputs and 30 on the ``hclk`` D group. The second layout found 0 and 53,
+  because ``hwdata`` now lands in the holding register's flops, which capture
+  after the mean arrival that its budget counts from. The plan moved the
+  allowance to the ``hclk`` D group (70) and lowered the memory inputs' to 10,
+  with the total at 400 (`runs/sp-2.rst <../runs/sp-2.rst>`__). A trial that
+  took the holding register's gate nearer the root found it already on the
+  first net of the tree.
+- Release 1.6's bench checks that a library write takes at least one wait
+  state, not the count, and not that it takes one ``clk`` cycle fewer than a
+  read. At 1.0 GHz and 500 MHz both took 6 wait states. No bench run and no
+  sweep point resets the fabric during a library write.
+- Release 1.6's link sweep (``make sp-link-sweep``) has the bus side as a
+  model, as release 1.3's has, and every synchronizer takes exactly two edges.
+  Its faults are checked at 1.0/2.0 ns only. One of them, a write enable kept
+  through a compute reset, escapes at the 1.0/3.1 ns pair in a one-off probe.
+  The check of the word after ERROR with CRST = 1 in the data phase was never
+  seen to fail, because the model never forwards such a write.
+- Release 1.6's holding register takes ``hwdata`` at every load, commits and
+  reads included, which costs a little power and changes no result.
+- The memory model gives X on ``rd_out`` after a write cycle, which the Liberty
+  leaves undefined. The design never uses read data after a write, and the
+  bench, gate-level and reset runs pass with it, but a real memory that gives
+  the old or the new word there is not modelled.
+- Release 1.6's memories have a typical view only and count at the fixed
+  1.5 mW each, as release 1.4's, so their paths and power are estimates.
+- Release 1.6's abstract has release 1.4's outline and signal pins, but its
+  supply pins lose 64 VDD and 60 VSS shapes of M1 and M2 rail ends at the west
+  edge, where the taller memories cover the bay's rows. ``make sp-footprint``
+  checks that supply pins lose shapes and gain none.
+- The feeder's flops that drive the memories stand 1 to 5 um from the pin edge
+  by placement alone, with no constraint. The memory inputs needed no hold
+  buffer, so none had to fit along the pin edge.

@@ -306,6 +306,22 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - as ``signoff-clean-7``
+   * - ``sp-1``
+     - release 1.6: single-port top on the base tile, release 1.5's clock and hold settings, sign-off with ``--record`` PASS (98.837 mW); spare reach missed at the east edge
+     - +124.1
+     - 0
+     - +3.8
+     - -
+     - 0
+     - 512.7 (own cells)
+   * - ``sp-2``
+     - release 1.6 with port points for the islands, 244 hold buffers, the hold ceilings moved from the memory inputs to ``hclk`` D; sign-off with ``--record`` PASS (98.943 mW, 62,748.4 um2)
+     - +87.3
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 516.4 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.
