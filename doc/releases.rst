@@ -15,6 +15,10 @@ DEF and SPEF of releases 1.0 to 1.3 are byte-equal to those of the fifth clean
 run. The clean run of commit 3bf8697 (`runs/signoff-clean-7.rst
 <../runs/signoff-clean-7.rst>`__) rebuilt releases 1.0 to 1.4 with byte-equal DEF
 and SPEF and unchanged recorded figures, and built and signed off release 1.5.
+The clean run of commit c48126c (`runs/signoff-clean-8.rst
+<../runs/signoff-clean-8.rst>`__), on a new machine, rebuilt releases 1.0 to 1.5
+with unchanged recorded figures, release 1.5's DEF and SPEF byte-equal and every
+layout picture equal pixel for pixel, and built and signed off release 1.6.
 
 Sign-off figures are those of ``signoff run`` at each level. The top's sign-off
 times the tiles by their Liberty views, and the flat timing script
@@ -536,7 +540,9 @@ derivative). It is signed off as ``gokarna_dm_sp`` (`signoff/gokarna_dm_sp.toml
 <../signoff/gokarna_dm_sp.toml>`__, ``make sp-all``, in ``build/top_sp``) with
 every limit and goal of ``gokarna_dm_spare``. Releases 1.0 to 1.5 keep their
 configurations, builds and figures. Figures are from the working build of
-`runs/sp-2.rst <../runs/sp-2.rst>`__.
+`runs/sp-2.rst <../runs/sp-2.rst>`__, whose sign-off made the record, and came
+out the same in the clean run of commit c48126c (`runs/signoff-clean-8.rst
+<../runs/signoff-clean-8.rst>`__).
 
 .. figure:: images/gokarna_dm_sp.png
    :alt: gokarna_dm, release 1.6, routed
@@ -648,6 +654,13 @@ to 1.2 with routed files equal byte for byte to those of the fourth. Release 1.4
 is commit d7286e3, whose sources the sixth clean run built. That run rebuilt
 releases 1.0 to 1.3 with routed DEF and SPEF equal byte for byte to those of the
 fifth, and the figures of the README and of this document come from it.
+Release 1.5 is commit 3bf8697, whose sources the seventh clean run built; it
+is not signed off (its mutants goal is open). Release 1.6 is commit c48126c,
+whose sources the eighth clean run built on a new machine; the builds of the
+seventh were gone, so the routed files of releases 1.0 to 1.4 were compared by
+their recorded figures and layout pictures, and release 1.5's DEF and SPEF by
+the digests that the seventh run's record gives. The commits after c48126c
+change documents and run records only.
 
 Hand-off views
 --------------
@@ -876,11 +889,14 @@ Open items and known weaknesses
   power (1.5 mW each) are estimates, and so are the top's Liberty views on
   every SRAM path. A real memory must be checked against these views.
 - Two mutants of the top survive (28 of 30 at every top). In releases 1.0 to
-  1.3 they are the staging clock gate of tile 3 with its clock inverted, and
+  1.4 they are the staging clock gate of tile 3 with its clock inverted, and
   the staging enable of tile 0 inverted in its hold path. Both load the same
   value into the active parameters at the commit, because the feeder never
   loads and commits a tile at one edge, so no output of the top changes. The
   tile's own testbench catches both. The bars are met (28 of 30 and 20 of 20).
+  In release 1.6 the first of them survives alone (29 of 30, clean run of
+  `runs/signoff-clean-8.rst <../runs/signoff-clean-8.rst>`__), for the same
+  reason; the second is caught there.
 - Sign-off's DRC reads a sample of windows (36 of the tile's 72, 130 of the
   top's 650). Markers of the rules that stock ASAP7 blocks also break are
   counted but not judged.

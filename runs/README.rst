@@ -322,6 +322,22 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 516.4 (own cells)
+   * - ``signoff-clean-8``
+     - clean ``make signoff`` of all twelve configurations in four streams on a new machine: PASS the ten of ``signoff-clean-6`` and ``gokarna_dm_sp``, OPEN ``gokarna_dm6`` (mutants goal), record unchanged; digests of the routed DEF and SPEF in ``signoff-clean-8.sha256``
+     - as ``signoff-clean-7``, +87.3
+     - 0
+     - as ``signoff-clean-7``, +8.6
+     - -
+     - 0
+     - as ``signoff-clean-7``, 516.4 (own cells)
+   * - ``release-8``
+     - release bars on that build: PASS eight, ``gokarna_dm_sp`` among them; the two ECO tops and ``gokarna_dm_lp`` not finished, ``gokarna_dm6`` stopped; hand-off of releases 1.0 to 1.6
+     - as ``signoff-clean-8``
+     - 0
+     - as ``signoff-clean-8``
+     - -
+     - 0
+     - as ``signoff-clean-8``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

@@ -12,7 +12,9 @@ release 1.0. Release 1.2 is a 1200 MHz grade of release 1.1, and release 1.3 is 
 full-load power cut from 118.9 to 99.2 mW. Release 1.4 lays release 1.3 out again with spare cells and adds a
 read-only `ID` register (0x444D0014) by a metal-only ECO. All keep the outline, pins and latency of release 1.0.
 Release 1.5 is release 1.4 with six candidates, on release 1.4's base tile, in a die of two rows of three tiles
-(374.760 x 126.360 um) at 75.1 mW, with 12 scan chains and `ID` 0x444D0615.
+(374.760 x 126.360 um) at 75.1 mW, with 12 scan chains and `ID` 0x444D0615. Release 1.6 is release 1.4 with
+each library copy in one single-port memory (`fakeram7_256x32`) on `clk`, in release 1.4's outline and pins at
+98.9 mW; a library write takes wait states, and `ID` reads 0x444D0016.
 
 ![gokarna_dm, release 1.4, routed](doc/images/gokarna_dm_spare_eco.png)
 
@@ -24,71 +26,77 @@ where it differs, the ECO top. Tile and top figures are those of sign-off at eac
 the tiles by their Liberty views. Flat figures come from `checks/flat_timing.tcl`, which times the top and all
 its tiles together. The first row names the run record of each column, and a note names any other run.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
-|---|---|---|---|---|---|---|---|
-| run record | | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-7](runs/signoff-clean-7.rst) |
-| `clk` setup: tile, top, flat | 1.0 GHz (1.2: 833 ps), 30 ps uncertainty, 5% OCV | +46.2, +99.7, +34.7 ps | +46.2, +99.7, +34.7 ps [^c3] | +38.4, +68.3, +30.0 ps | +45.4, +94.9, +35.8 ps | +44.3, +72.0, +39.7 ps | +44.3 (base tile of 1.4), +108.7, +39.7 ps |
-| `clk` hold: tile, top, flat | 8 ps uncertainty | +7.5, +12.0, +8.0 ps | +7.5, +12.0, +8.0 ps [^c3] | +7.8, +12.4, +8.1 ps | +8.4, +13.1, +6.9 ps | +7.7, +12.2, +8.1 ps | +7.7, +7.1, +8.1 ps |
-| `hclk` setup at SS, FF | 500 MHz, 60 ps setup uncertainty | +305.0, +607.2 ps | +266.4, +586.0 ps | +319.4, +607.6 ps | +162.9, +513.4 ps | +165.7, +539.0 ps; ECO +100.4, +503.9 ps | +324.8, +615.1 ps [^h5] |
-| `hclk` hold at SS, FF | | +36.7, +12.0 ps | +36.7, +12.0 ps | +36.9, +13.1 ps | +39.4, +14.2 ps | +39.6, +15.1 ps | +28.9, +8.5 ps [^h5] |
-| shift mode setup: tile, top | 100 MHz, both clocks; hold as in func mode | +1857, +1699 ps | as 1.0 | +1848, +1639 ps | +1800, +1640 ps | +1802, +1669 ps | +1802, +1620 ps |
-| latency: top (tile), spread | at most 52 cycles (1.0, 1.1), at most 49 (1.2 to 1.4) | 49 (46), 0 in 12 bench runs [^ratios] | 49 (46), 0 in 12 bench runs [^ratios] | 49 (46), 0 in 12 runs at 0.833 ns | 49 (46), 0 in 12 runs | 49 (46), 0 in 12 runs | 49 (46), 0 in 12 runs |
-| throughput | one block per cycle | 100% | 100% | 100% | 100% | 100% | 100% |
-| index input, result output slack | 450 ps, 400 ps of external delay | +260.4, +280.1 ps | +260.4, +280.1 ps | +130.2, +87.1 ps | +263.9, +224.4 ps | +229.8, +194.9 ps | +263.1, +242.9 ps |
-| AHB-Lite input, output slack | 1.0 ns of external delay | +494.2, +282.5 ps | +494.4, +242.7 ps [^c2] | +443.3, +282.8 ps | +160.1, +136.8 ps | +313.5, +146.7 ps; ECO +313.5, +77.2 ps | +588.5, +324.8 ps |
-| outline | tile 111.672 x 57.240 um, die 496.584 x 126.360 um, frozen | equal | equal [^c3] | equal | equal | equal, base and ECO | die 374.760 x 126.360 um (goal 47,354.7 um2), tile of 1.4's base |
-| pins | those of release 1.0 at both levels | - | equal [^c3] | equal | equal | equal, base and ECO | pin sides of 1.0; 12 scan chains |
-| tile utilization, aspect; channels between columns, spine | 58%, near 2:1; channels at most 12 um | 57.5%, 1.95:1; 10.152, 11.88 um | 57.5%, 1.95:1; 10.152, 11.88 um | 59.8% routed (57% placed), 1.95:1; 10.152, 11.88 um | 58.0%, 1.95:1; 10.152, 11.88 um | 58.4%, 1.95:1; 10.152, 11.88 um | tile of 1.4's base; 10.152, 11.88 um |
-| SLVT share: tile, top, block | at most 32% of cells | tile 12.9% | tile 12.9% | 17.1%, 7.2%, 16.9% | 11.0%, 1.6%, 10.8% | 9.8%, 3.6%, 9.6% | 9.8%, 2.4%, 9.6% |
-| idle power | at most 15% of full load | 4.9% (5.64 of 114.61 mW) | 4.9% | 5.3% (7.40 of 139.35 mW) at 0.833 ns | 4.3% (4.43 of 102.18 mW) | 4.3% (4.37 of 102.07 mW) | 4.4% (3.41 of 77.08 mW) |
-| quarter-load power | at most 40% of full load | 30.6% (35.06 mW) | 30.6% | 30.9% (43.00 mW) | 30.3% (30.94 mW) | 30.3% (30.89 mW) | 29.9% (23.05 mW) |
-| flops behind clock gates | at least 90% | 97.7% in the tile | 97.7% | 97.7% | 97.7% | 97.7% | 97.7% |
-| static IR drop: tile, top | at most 2% per rail (tile 0.5%, top 1.5%) | 0.21%, 1.07%, sum under 1.3% | 0.21%, 1.07% | 0.18%, 1.31%, sum under 1.5% | 0.14%, 0.95%, sum under 1.1% | 0.15%, 0.95%, sum under 1.1% | 0.15%, 0.91% on its own bumps |
-| signal layers | tile M1-M6, top M1-M7, M8-M9 power only | tile M2-M6, top M2-M7 | the same, M8-M9 unchanged [^c3] | the same | the same | the same; the ECO changed M1-M5 and V1-V4 only | the same |
-| scan chains | every flop, balanced within 5% | 16, 2100 to 2172 flops (3.43%) | 16, 2100 to 2173 flops (3.48%) [^c3] | 16, 2100 to 2173 flops (3.48%) | 16, 2100 to 2173 flops (3.48%) | 16, 2100 to 2173 flops (3.48%) | 12, 2111 to 2173 flops (2.94%) |
-| coverage; mutants, all and control | 90%; 26 of 30 and 14 of 20 (1.2: 28 and 20, as 1.1) | 100%; tile 30, 20; top 28, 20 | 100%; top 28, 20 [^c3] | 100%; tile 30, 20; top 28, 20 | 100%; tile 30, 20; top 28, 20 | 100%; tile 30, 20; top 28, 20; ECO 28, 20 | 100%; top 27 (open), 20 |
-| cells synthesized, placed: tile; top's own | about 24,000; about 12,000 (estimates) | 20,086, 22,088; 1,842, 3,438 | tile of 1.0; top 3,446 placed [^c3] | 20,882, 23,100; 1,885, 3,508 | 20,597, 22,957; 1,856, 4,129 | 20,597, 23,220 (204 spare kit); 1,856, 4,507 (426) | tile of 1.4's base; 1,782, 3,189 (354 spare kit) |
-| full-load power at TT, sign-off's `power_mw` | tile at most 11.86 mW, top at most 107.0 mW (1.3 and 1.4 only) | tile 13.18 mW, top 118.93 mW | tile 13.18 mW, top 118.925 mW | tile 16.07 mW, top 143.5 mW | tile 11.705 mW, top 99.245 mW | tile 11.692 mW, top 99.163 mW, ECO the same | top 75.144 mW (goal 80.2 mW) |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 |
+|---|---|---|---|---|---|---|---|---|
+| run record | | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-6](runs/signoff-clean-6.rst) | [signoff-clean-7](runs/signoff-clean-7.rst) | [signoff-clean-8](runs/signoff-clean-8.rst) |
+| `clk` setup: tile, top, flat | 1.0 GHz (1.2: 833 ps), 30 ps uncertainty, 5% OCV | +46.2, +99.7, +34.7 ps | +46.2, +99.7, +34.7 ps [^c3] | +38.4, +68.3, +30.0 ps | +45.4, +94.9, +35.8 ps | +44.3, +72.0, +39.7 ps | +44.3 (base tile of 1.4), +108.7, +39.7 ps | +44.3 (base tile of 1.4), +87.3, +39.7 ps |
+| `clk` hold: tile, top, flat | 8 ps uncertainty | +7.5, +12.0, +8.0 ps | +7.5, +12.0, +8.0 ps [^c3] | +7.8, +12.4, +8.1 ps | +8.4, +13.1, +6.9 ps | +7.7, +12.2, +8.1 ps | +7.7, +7.1, +8.1 ps | +7.7, +8.6, +8.1 ps |
+| `hclk` setup at SS, FF | 500 MHz, 60 ps setup uncertainty | +305.0, +607.2 ps | +266.4, +586.0 ps | +319.4, +607.6 ps | +162.9, +513.4 ps | +165.7, +539.0 ps; ECO +100.4, +503.9 ps | +324.8, +615.1 ps [^h5] | +374.0, +638.8 ps [^h5] |
+| `hclk` hold at SS, FF | | +36.7, +12.0 ps | +36.7, +12.0 ps | +36.9, +13.1 ps | +39.4, +14.2 ps | +39.6, +15.1 ps | +28.9, +8.5 ps [^h5] | +32.3, +9.7 ps [^h5] |
+| shift mode setup: tile, top | 100 MHz, both clocks; hold as in func mode | +1857, +1699 ps | as 1.0 | +1848, +1639 ps | +1800, +1640 ps | +1802, +1669 ps | +1802, +1620 ps | +1802, +1596 ps |
+| latency: top (tile), spread | at most 52 cycles (1.0, 1.1), at most 49 (1.2 to 1.4) | 49 (46), 0 in 12 bench runs [^ratios] | 49 (46), 0 in 12 bench runs [^ratios] | 49 (46), 0 in 12 runs at 0.833 ns | 49 (46), 0 in 12 runs | 49 (46), 0 in 12 runs | 49 (46), 0 in 12 runs | 49 (46), 0 in 12 runs |
+| throughput | one block per cycle | 100% | 100% | 100% | 100% | 100% | 100% | 100% |
+| index input, result output slack | 450 ps, 400 ps of external delay | +260.4, +280.1 ps | +260.4, +280.1 ps | +130.2, +87.1 ps | +263.9, +224.4 ps | +229.8, +194.9 ps | +263.1, +242.9 ps | +248.2, +211.9 ps |
+| AHB-Lite input, output slack | 1.0 ns of external delay | +494.2, +282.5 ps | +494.4, +242.7 ps [^c2] | +443.3, +282.8 ps | +160.1, +136.8 ps | +313.5, +146.7 ps; ECO +313.5, +77.2 ps | +588.5, +324.8 ps | +623.7, +374.0 ps |
+| outline | tile 111.672 x 57.240 um, die 496.584 x 126.360 um, frozen | equal | equal [^c3] | equal | equal | equal, base and ECO | die 374.760 x 126.360 um (goal 47,354.7 um2), tile of 1.4's base | release 1.4's die (62,748.4 um2), tile of 1.4's base |
+| pins | those of release 1.0 at both levels | - | equal [^c3] | equal | equal | equal, base and ECO | pin sides of 1.0; 12 scan chains | those of 1.4 (`sp-footprint`) |
+| tile utilization, aspect; channels between columns, spine | 58%, near 2:1; channels at most 12 um | 57.5%, 1.95:1; 10.152, 11.88 um | 57.5%, 1.95:1; 10.152, 11.88 um | 59.8% routed (57% placed), 1.95:1; 10.152, 11.88 um | 58.0%, 1.95:1; 10.152, 11.88 um | 58.4%, 1.95:1; 10.152, 11.88 um | tile of 1.4's base; 10.152, 11.88 um | tile of 1.4's base; 10.152, 11.88 um |
+| SLVT share: tile, top, block | at most 32% of cells | tile 12.9% | tile 12.9% | 17.1%, 7.2%, 16.9% | 11.0%, 1.6%, 10.8% | 9.8%, 3.6%, 9.6% | 9.8%, 2.4%, 9.6% | 9.8%, 2.7%, 9.6% |
+| idle power | at most 15% of full load | 4.9% (5.64 of 114.61 mW) | 4.9% | 5.3% (7.40 of 139.35 mW) at 0.833 ns | 4.3% (4.43 of 102.18 mW) | 4.3% (4.37 of 102.07 mW) | 4.4% (3.41 of 77.08 mW) | 4.4% (4.48 of 101.92 mW) |
+| quarter-load power | at most 40% of full load | 30.6% (35.06 mW) | 30.6% | 30.9% (43.00 mW) | 30.3% (30.94 mW) | 30.3% (30.89 mW) | 29.9% (23.05 mW) | 30.3% (30.87 mW) |
+| flops behind clock gates | at least 90% | 97.7% in the tile | 97.7% | 97.7% | 97.7% | 97.7% | 97.7% | 97.7% |
+| static IR drop: tile, top | at most 2% per rail (tile 0.5%, top 1.5%) | 0.21%, 1.07%, sum under 1.3% | 0.21%, 1.07% | 0.18%, 1.31%, sum under 1.5% | 0.14%, 0.95%, sum under 1.1% | 0.15%, 0.95%, sum under 1.1% | 0.15%, 0.91% on its own bumps | 0.15%, 0.95% on 1.4's bumps |
+| signal layers | tile M1-M6, top M1-M7, M8-M9 power only | tile M2-M6, top M2-M7 | the same, M8-M9 unchanged [^c3] | the same | the same | the same; the ECO changed M1-M5 and V1-V4 only | the same | the same |
+| scan chains | every flop, balanced within 5% | 16, 2100 to 2172 flops (3.43%) | 16, 2100 to 2173 flops (3.48%) [^c3] | 16, 2100 to 2173 flops (3.48%) | 16, 2100 to 2173 flops (3.48%) | 16, 2100 to 2173 flops (3.48%) | 12, 2111 to 2173 flops (2.94%) | 16, 2104 to 2139 flops (1.6%) |
+| coverage; mutants, all and control | 90%; 26 of 30 and 14 of 20 (1.2: 28 and 20, as 1.1) | 100%; tile 30, 20; top 28, 20 | 100%; top 28, 20 [^c3] | 100%; tile 30, 20; top 28, 20 | 100%; tile 30, 20; top 28, 20 | 100%; tile 30, 20; top 28, 20; ECO 28, 20 | 100%; top 27 (open), 20 | 100%; top 29, 20 |
+| cells synthesized, placed: tile; top's own | about 24,000; about 12,000 (estimates) | 20,086, 22,088; 1,842, 3,438 | tile of 1.0; top 3,446 placed [^c3] | 20,882, 23,100; 1,885, 3,508 | 20,597, 22,957; 1,856, 4,129 | 20,597, 23,220 (204 spare kit); 1,856, 4,507 (426) | tile of 1.4's base; 1,782, 3,189 (354 spare kit) | tile of 1.4's base; 1,981, 3,657 (426 spare kit) |
+| full-load power at TT, sign-off's `power_mw` | tile at most 11.86 mW, top at most 107.0 mW (1.3, 1.4 and 1.6) | tile 13.18 mW, top 118.93 mW | tile 13.18 mW, top 118.925 mW | tile 16.07 mW, top 143.5 mW | tile 11.705 mW, top 99.245 mW | tile 11.692 mW, top 99.163 mW, ECO the same | top 75.144 mW (goal 80.2 mW) | top 98.943 mW (goal 107.0 mW) |
 
 [^c3]: The ECO's own figures of [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst) (frozen check 10 of 10: ports, pins, pin order, outline, clock tree, placement and M8-M9 unchanged).
 [^c2]: From [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst).
-[^h5]: Release 1.5's `hclk` figures are the worst paths captured by `hclk`, the AHB-Lite outputs included, read from the routed top at each corner ([runs/dm6-1.rst](runs/dm6-1.rst)); read so, release 1.4's base gives +146.7, +529.6 ps and +40.6, +15.2 ps.
+[^h5]: Release 1.5's and 1.6's `hclk` figures are the worst paths captured by `hclk`, the AHB-Lite outputs included, read from the routed top at each corner ([runs/dm6-1.rst](runs/dm6-1.rst), [runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)); read so, release 1.4's base gives +146.7, +529.6 ps and +40.6, +15.2 ps.
 [^ratios]: Also 49 with spread 0 in the 96 runs of the tops at other clock pairs (`make clock-ratios`, [runs/clock-ratios-1.rst](runs/clock-ratios-1.rst)).
 
 Outline and pins are equal where the outline goals pass at both levels and the footprint checks (`make
-grade-footprint`, `lp-footprint`, `spare-footprint`, `spare-eco-footprint`) find every pin's layer, place and
+grade-footprint`, `lp-footprint`, `spare-footprint`, `spare-eco-footprint`, and `sp-footprint` against release 1.4) find every pin's layer, place and
 size equal to release 1.0's. Every chain has its lockups on the launching clock. The other figures of each
 release, with their runs, are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-Releases 1.0 to 1.4 are closed. `SIGNOFF PASS` was given to `dm_tile` and `gokarna_dm` (release 1.0),
+Releases 1.0 to 1.4 and 1.6 are closed. `SIGNOFF PASS` was given to `dm_tile` and `gokarna_dm` (release 1.0),
 `gokarna_dm-eco` (1.1), `dm_tile_1200` and `gokarna_dm_1200` (1.2), `dm_tile_lp` and `gokarna_dm_lp` (1.3),
-`dm_tile_spare` and `gokarna_dm_spare` (the base of 1.4) and `gokarna_dm_spare-eco` (1.4) in one clean `make
-signoff` run of commit d7286e3 ([runs/signoff-clean-6.rst](runs/signoff-clean-6.rst)), from which the figures
-of columns 1.0 to 1.4 come, and again, with their routed DEF and SPEF byte-equal and every recorded figure
-unchanged, in the clean run of commit 3bf8697 ([runs/signoff-clean-7.rst](runs/signoff-clean-7.rst)), after
-which all ten passed the release bars ([runs/release-7.rst](runs/release-7.rst)). Every project script passed
-in it on all seven tops. signoff/pending holds one row, release 1.5's mutants goal, and there is no
-tb/pending. The RTL of release 1.0 (commit 9679074 for the top, 70a8d67 for the tile), the benches,
-`eco/rtl.patch` and `eco/bench.patch` are frozen. Later releases change the RTL only by `eco/rtl.patch` (1.1,
-1.2), then `lp/rtl.patch` (1.3, the base of 1.4), then `id/rtl.patch` (1.4), then `dm6/rtl.patch` (1.5).
+`dm_tile_spare` and `gokarna_dm_spare` (the base of 1.4), `gokarna_dm_spare-eco` (1.4) and `gokarna_dm_sp`
+(1.6) in one clean `make signoff` run of commit c48126c ([runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)),
+with every recorded figure of releases 1.0 to 1.5 unchanged. On that build `gokarna_dm_sp` and seven others
+passed the release bars, and three (`gokarna_dm-eco`, `gokarna_dm_spare-eco`, `gokarna_dm_lp`) did not finish
+in the session's time ([runs/release-8.rst](runs/release-8.rst)); all ten of 1.0 to 1.4 passed them on the
+seventh clean build ([runs/release-7.rst](runs/release-7.rst)). The figures of columns 1.0 to 1.4 come from the clean run of commit
+d7286e3 ([runs/signoff-clean-6.rst](runs/signoff-clean-6.rst)), and those of column 1.6 from the run of
+c48126c. Every project script passed in it on all eight tops. signoff/pending holds one row, release 1.5's
+mutants goal, and there is no tb/pending. The RTL of release 1.0 (commit 9679074 for the top, 70a8d67 for the
+tile), the benches, `eco/rtl.patch` and `eco/bench.patch` are frozen. Later releases change the RTL only by
+`eco/rtl.patch` (1.1, 1.2), then `lp/rtl.patch` (1.3, the base of 1.4), then `id/rtl.patch` (1.4), then
+`dm6/rtl.patch` (1.5) or `sp/rtl.patch` (1.6).
 
-Release 1.5 (`gokarna_dm6`, six candidates) is open on one item. In the clean `make signoff` run of commit
-3bf8697 ([runs/signoff-clean-7.rst](runs/signoff-clean-7.rst)), from which its column comes, it gave `SIGNOFF
-OPEN`: every check passed but its mutants goal, 27 of 30 against 28 of 30, listed in `signoff/pending`. The
-third survivor changes a staging copy that the feeder always overwrites before a commit, so no output of the top
-can show it, and the top's bench may change only its candidate count, scan width and `ID` value. It therefore
-fails the release bars. Its die and power goals are met (47,354.7 um2, 75.144 mW of at most 80.2 mW). The open
-items and known weaknesses are listed in [doc/releases.rst](doc/releases.rst#open-items-and-known-weaknesses).
+Release 1.5 (`gokarna_dm6`, six candidates) is open on one item. In the clean runs of commits 3bf8697
+([runs/signoff-clean-7.rst](runs/signoff-clean-7.rst)), from which its column comes, and c48126c, it gave
+`SIGNOFF OPEN`: every check passed but its mutants goal, 27 of 30 against 28 of 30, listed in
+`signoff/pending`. The third survivor changes a staging copy that the feeder always overwrites before a
+commit, so no output of the top can show it, and the top's bench may change only its candidate count, scan
+width and `ID` value. It therefore fails the release bars. Its die and power goals are met (47,354.7 um2,
+75.144 mW of at most 80.2 mW). The open items and known weaknesses are listed in
+[doc/releases.rst](doc/releases.rst#open-items-and-known-weaknesses).
 
 ## Testing
 
 `make ci` is the test command. It runs the model test, the function checks of every configuration, the
-clock-ratio benches and link sweeps with their faulty copies, the six-candidate selection test, both levels of
-releases 1.0, 1.2 and 1.3 and of the base of 1.4 and the top of 1.5 placed with their early sign-off, and the
-project's check scripts with their bad cases (46 steps in 13 min 21 s on 4 threads in a trial beside a mutants
-run, [runs/signoff-clean-7.rst](runs/signoff-clean-7.rst)). It needs the machine's sign-off command (`signoff`), the team's synthesis, layout, simulation
+clock-ratio benches and link sweeps with their faulty copies (release 1.6's with library writes), the
+six-candidate selection test, both levels of releases 1.0, 1.2 and 1.3 and of the base of 1.4 and the tops of
+1.5 and 1.6 placed with their early sign-off, and the project's check scripts with their bad cases (52 of 52 steps
+passed in 49 min 42 s on 4 threads in a trial of commit c48126c beside three sign-off streams; the function
+checks cost the time, [runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)).
+It needs the machine's sign-off command (`signoff`), the team's synthesis, layout, simulation
 and equivalence tools (their versions and steps are in [tools/README.rst](tools/README.rst)), OpenROAD,
 KLayout, Verilator, the Z3 solver (for the ECO's cut points), and Python 3 with NumPy and pytest. The PDK is
 ASAP7 as the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`). Results are written under
@@ -106,6 +114,7 @@ ASAP7 as the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`). Re
 | 1.3 (power recovered) | 84b1d1d | [signoff-clean-5](runs/signoff-clean-5.rst), from a clean checkout of 84b1d1d, all seven configurations | [release-5](runs/release-5.rst), the release bars of all seven on that build | `SIGNOFF PASS` for `dm_tile`, `gokarna_dm`, `gokarna_dm-eco`, `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_lp` and `gokarna_dm_lp`, all also under `--release`, record unchanged for 1.0 to 1.2 |
 | 1.4 (ID register on spare cells) | d7286e3 | [signoff-clean-6](runs/signoff-clean-6.rst), from a clean checkout of d7286e3, all ten configurations | [release-6](runs/release-6.rst), the release bars of all ten on that build | `SIGNOFF PASS` for the seven above and `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_spare-eco`, all also under `--release`, record unchanged for 1.0 to 1.3 |
 | 1.5 (six candidates) | 3bf8697 | [signoff-clean-7](runs/signoff-clean-7.rst), from a clean checkout of 3bf8697, all eleven configurations | [release-7](runs/release-7.rst), the release bars of all eleven on that build | `SIGNOFF PASS` for the ten above, all also under `--release`, record unchanged for 1.0 to 1.4; `SIGNOFF OPEN gokarna_dm6` (mutants goal), which fails the release bars |
+| 1.6 (single-port memories) | c48126c | [signoff-clean-8](runs/signoff-clean-8.rst), from a clean checkout of c48126c, all twelve configurations | [release-8](runs/release-8.rst), the release bars on that build: 8 passed, 3 (the two ECO tops and 1.3's top) not finished, `gokarna_dm6` stopped | `SIGNOFF PASS` for the ten of 1.0 to 1.4 and `gokarna_dm_sp`, record unchanged for 1.0 to 1.5; `gokarna_dm_sp` also under `--release`; `SIGNOFF OPEN gokarna_dm6` |
 
 Each release is named by its commit on main ([doc/releases.rst](doc/releases.rst#release-commits)).
 
