@@ -300,11 +300,11 @@ power-scripts: $(POWER)/bench/idle.saif $(POWER)/full.rpt $(POWER_VIEWS)
 	@echo "PASS power-scripts: every case failed as expected"
 
 # every level from RTL to GDS, the tile's views handed to the top, both sign-offs and the project's checks.
-# Release 1.0 comes first, then the base tile of release 1.4, which release 1.5 reuses; then releases 1.1 and
-# 1.2, release 1.3 followed by release 1.5, the rest of release 1.4 with its base, and release 1.6, in streams
-# side by side, which share only what is built before them; release 1.6's footprint, which reads release 1.4's
-# abstract, comes after them. After a change that moves a level's figures, TILE_SIGNOFF_FLAGS=--record or
-# TOP_SIGNOFF_FLAGS=--record (GRADE_, LP_, SP_, SE_, DM6_, SPM_SIGNOFF_FLAGS) renews runs/signoff.csv.
+# Release 1.0 comes first, then the tile of release 1.4, which releases 1.5 and 1.6 reuse; then releases 1.1 and
+# 1.2, release 1.3 followed by release 1.5, release 1.4, and release 1.6, in streams side by side, which share
+# only what is built before them; release 1.6's footprint, which reads release 1.4's abstract, comes after
+# them. After a change that moves a level's figures, TILE_SIGNOFF_FLAGS=--record or TOP_SIGNOFF_FLAGS=--record
+# (GRADE_, LP_, SP_, DM6_, SPM_SIGNOFF_FLAGS) renews runs/signoff.csv.
 SIGNOFF_STREAMS ?= 4
 .PHONY: signoff release handoff signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4 signoff-1v6 release-1v0-1v1 \
   release-1v2-1v3 release-1v4 release-1v6
@@ -317,7 +317,7 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-chains check-floorplan clock-crossings port-timing flat-timing reset-x
 	$(MAKE) power-ratios shift-power
-	$(MAKE) eco top-views lp-src id-src dm6-src sp-src $(SE)/synth/gokarna_dm.v
+	$(MAKE) eco top-views lp-src id-src grade-src spare-src dm6-src sp-src $(SP_TOP)/synth/gokarna_dm.v
 	$(MAKE) spare-signoff-tile
 	$(MAKE) -j$(SIGNOFF_STREAMS) signoff-1v1-1v2 signoff-1v3-1v5 signoff-1v4 signoff-1v6
 	$(MAKE) lp-leakage sp-footprint
@@ -330,7 +330,6 @@ signoff-1v3-1v5:
 	$(MAKE) dm6-all
 signoff-1v4:
 	$(MAKE) spare-signoff-top
-	$(MAKE) spare-eco-all
 signoff-1v6:
 	$(MAKE) sp-all
 
@@ -348,7 +347,6 @@ release-1v2-1v3:
 	$(MAKE) dm6-release
 release-1v4:
 	$(MAKE) spare-release
-	$(MAKE) spare-eco-release
 release-1v6:
 	$(MAKE) sp-release
 

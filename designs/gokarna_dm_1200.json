@@ -1,19 +1,19 @@
 {
   "top": "gokarna_dm",
   "files": [
-    "build/eco/src/rtl/dm_pkg.sv",
-    "build/eco/src/rtl/dm_chan_pkg.sv",
-    "build/eco/src/rtl/dm_clkgate.sv",
-    "build/eco/src/rtl/dm_lockup.sv",
-    "build/eco/src/rtl/dm_sync.sv",
-    "build/eco/src/rtl/dm_step.sv",
-    "build/eco/src/rtl/dm_tile.sv",
-    "build/eco/src/rtl/dm_select.sv",
-    "build/eco/src/rtl/dm_libram.sv",
-    "build/eco/src/rtl/dm_ahb.sv",
-    "build/eco/src/rtl/dm_fabric_link.sv",
-    "build/eco/src/rtl/dm_feeder.sv",
-    "build/eco/src/rtl/gokarna_dm.sv"
+    "build/top_1200/src/rtl/dm_pkg.sv",
+    "build/top_1200/src/rtl/dm_chan_pkg.sv",
+    "build/top_1200/src/rtl/dm_clkgate.sv",
+    "build/top_1200/src/rtl/dm_lockup.sv",
+    "build/top_1200/src/rtl/dm_sync.sv",
+    "build/top_1200/src/rtl/dm_step.sv",
+    "build/top_1200/src/rtl/dm_tile.sv",
+    "build/top_1200/src/rtl/dm_select.sv",
+    "build/top_1200/src/rtl/dm_libram.sv",
+    "build/top_1200/src/rtl/dm_ahb.sv",
+    "build/top_1200/src/rtl/dm_fabric_link.sv",
+    "build/top_1200/src/rtl/dm_feeder.sv",
+    "build/top_1200/src/rtl/gokarna_dm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,8 +43,8 @@
   "bench": {
     "top": "gokarna_dm_tb",
     "files": [
-      "build/eco/src/tb/gokarna_dm_ref_pkg.sv",
-      "build/eco/src/tb/gokarna_dm_tb.sv"
+      "build/top_1200/src/tb/gokarna_dm_ref_pkg.sv",
+      "build/top_1200/src/tb/gokarna_dm_tb.sv"
     ],
     "inc": [],
     "data": [

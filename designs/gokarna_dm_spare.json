@@ -1,19 +1,19 @@
 {
   "top": "gokarna_dm",
   "files": [
-    "build/top_lp/src/rtl/dm_pkg.sv",
-    "build/top_lp/src/rtl/dm_chan_pkg.sv",
-    "build/top_lp/src/rtl/dm_clkgate.sv",
-    "build/top_lp/src/rtl/dm_lockup.sv",
-    "build/top_lp/src/rtl/dm_sync.sv",
-    "build/top_lp/src/rtl/dm_step.sv",
-    "build/top_lp/src/rtl/dm_tile.sv",
-    "build/top_lp/src/rtl/dm_select.sv",
-    "build/top_lp/src/rtl/dm_libram.sv",
-    "build/top_lp/src/rtl/dm_ahb.sv",
-    "build/top_lp/src/rtl/dm_fabric_link.sv",
-    "build/top_lp/src/rtl/dm_feeder.sv",
-    "build/top_lp/src/rtl/gokarna_dm.sv"
+    "build/top_spare/src/rtl/dm_pkg.sv",
+    "build/top_spare/src/rtl/dm_chan_pkg.sv",
+    "build/top_spare/src/rtl/dm_clkgate.sv",
+    "build/top_spare/src/rtl/dm_lockup.sv",
+    "build/top_spare/src/rtl/dm_sync.sv",
+    "build/top_spare/src/rtl/dm_step.sv",
+    "build/top_spare/src/rtl/dm_tile.sv",
+    "build/top_spare/src/rtl/dm_select.sv",
+    "build/top_spare/src/rtl/dm_libram.sv",
+    "build/top_spare/src/rtl/dm_ahb.sv",
+    "build/top_spare/src/rtl/dm_fabric_link.sv",
+    "build/top_spare/src/rtl/dm_feeder.sv",
+    "build/top_spare/src/rtl/gokarna_dm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,8 +43,8 @@
   "bench": {
     "top": "gokarna_dm_tb",
     "files": [
-      "build/top_lp/src/tb/gokarna_dm_ref_pkg.sv",
-      "build/top_lp/src/tb/gokarna_dm_tb.sv"
+      "build/top_spare/src/tb/gokarna_dm_ref_pkg.sv",
+      "build/top_spare/src/tb/gokarna_dm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -3,7 +3,7 @@
 
 DM6 := build/top_dm6
 DM6_SRC := $(DM6)/src
-DM6_PATCHES := dm6/rtl.patch dm6/bench.patch
+DM6_PATCHES := dm6/rtl.patch dm6/bench.patch chan/rtl.patch
 DM6_WORK := build/dm6_bench
 
 .PHONY: dm6-src dm6-bench
@@ -155,10 +155,10 @@ dm6-bench-before: $(DM6_BEFORE)/applied
 .PHONY: dm6-netlist dm6-chains dm6-vt dm6-budget dm6-spares dm6-checks dm6-views dm6-release dm6-handoff dm6-all
 
 # six tiles and scan ports of two per tile in the synthesized netlist; release 1.4's must fail
-dm6-netlist: $(DM6)/synth/gokarna_dm.v $(SE)/synth/gokarna_dm.v checks/netlist_shape.py
+dm6-netlist: $(DM6)/synth/gokarna_dm.v $(SP_TOP)/synth/gokarna_dm.v checks/netlist_shape.py
 	python3 checks/netlist_shape.py $< --top gokarna_dm --instances dm_tile 6 --port scan_in 12 --port scan_out 12
 	$(EXPECT) fail dm6-netlist-eight $(DM6)/netlist_eight.log 'FAIL netlist shape: 8 instances of dm_tile, 6 expected' \
-	  python3 checks/netlist_shape.py $(SE)/synth/gokarna_dm.v --top gokarna_dm --instances dm_tile 6 \
+	  python3 checks/netlist_shape.py $(SP_TOP)/synth/gokarna_dm.v --top gokarna_dm --instances dm_tile 6 \
 	  --port scan_in 12 --port scan_out 12
 
 dm6-chains: $(DM6)/final.def $(SP_TILE)/final.def

@@ -137,16 +137,14 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports hresetn] -to $h
 set_false_path -hold -from [get_ports hresetn] -to $hrst_first
 
 # crossings between clk and hclk
-set to_compute [get_pins -of_objects [get_cells {u_feeder.u_req_sync.meta* u_feeder.u_seen_sync.meta*}] \
-  -filter "direction == input && name == D"]
-set to_fabric [get_pins -of_objects [get_cells {u_link.u_ack_sync.meta* u_link.u_crst_sync.meta*}] \
-  -filter "direction == input && name == D"]
+set to_compute [get_pins -of_objects [get_cells u_feeder.u_*_sync.meta*] -filter "direction == input && name == D"]
+set to_fabric [get_pins -of_objects [get_cells u_link.u_*_sync.meta*] -filter "direction == input && name == D"]
 set holding [get_cells u_link.hold_*]
 set result [get_cells u_feeder.result_*]
 
-# The handshake levels req, crst_seen (fabric to compute), ack and crst (compute to fabric) each enter the first
-# stage of a dm_sync, which waits out metastability. Bounded at one clk period, they reach the second stage within
-# the cycle after they change, and hold does not apply between unrelated clocks.
+# The handshake levels req, crst_seen and flush (fabric to compute), ack, crst and flushed (compute to fabric) each
+# enter the first stage of a dm_sync, which waits out metastability. Bounded at one clk period, they reach the
+# second stage within the cycle after they change, and hold does not apply between unrelated clocks.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to $to_compute
 set_false_path -hold -from [get_clocks hclk] -to $to_compute
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $to_fabric

@@ -1,5 +1,5 @@
 # Release 1.6: release 1.4 with each library copy in one single-port memory on clk (make sp-final), release 1.4's
-# sources with the patches of sp/, built at 1.0 ns on the base tile of release 1.4 as a hard macro, in build/top_sp
+# sources with the patches of sp/ and chan/sp.patch, built at 1.0 ns on the base tile of release 1.4 as a hard macro, in build/top_sp
 include = ["signoff/gokarna_dm_sp.limits.toml", "signoff/gokarna_dm.power.toml"]
 design = "designs/gokarna_dm_sp.json"
 patience = 3
@@ -65,17 +65,17 @@ reason = "asynchronous reset pins, each sampled only by the first stage of the t
 # handshake levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.req*", "u_link.crst_seen*"]
-to = ["u_feeder.u_req_sync.meta*", "u_feeder.u_seen_sync.meta*"]
+from = ["u_link.req*", "u_link.crst_seen*", "u_link.flush*"]
+to = ["u_feeder.u_req_sync.meta*", "u_feeder.u_seen_sync.meta*", "u_feeder.u_flush_sync.meta*"]
 modes = ["func"]
-reason = "req and crst_seen are levels of the fabric, each taken into the compute domain by a dm_sync"
+reason = "req, crst_seen and flush are levels of the fabric, each taken into the compute domain by a dm_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_feeder.ack*", "u_feeder.crst*"]
-to = ["u_link.u_ack_sync.meta*", "u_link.u_crst_sync.meta*"]
+from = ["u_feeder.ack*", "u_feeder.crst*", "u_feeder.flushed*"]
+to = ["u_link.u_ack_sync.meta*", "u_link.u_crst_sync.meta*", "u_link.u_flushed_sync.meta*"]
 modes = ["func"]
-reason = "ack and crst are levels of the compute domain, each taken into the fabric by a dm_sync"
+reason = "ack, crst and flushed are levels of the compute domain, each taken into the fabric by a dm_sync"
 
 # held data
 [[crossing]]

@@ -1,5 +1,6 @@
-# Release 1.4 base: the power-recovered top with spare-cell islands (make spare-top-final), release 1.3's sources
-# built at 1.0 ns on the base tile's views, in build/top_spare
+# Release 1.4: the power-recovered top with spare-cell islands (make spare-top-final), release 1.3's sources
+# with the ID register (id/rtl.patch) and the channel's mend (chan/rtl.patch), built at 1.0 ns on the base
+# tile's views, in build/top_spare
 include = ["signoff/gokarna_dm_spare.limits.toml", "signoff/gokarna_dm.power.toml"]
 design = "designs/gokarna_dm_spare.json"
 patience = 3
@@ -65,17 +66,17 @@ reason = "asynchronous reset pins, each sampled only by the first stage of the t
 # handshake levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.req*", "u_link.crst_seen*"]
-to = ["u_feeder.u_req_sync.meta*", "u_feeder.u_seen_sync.meta*"]
+from = ["u_link.req*", "u_link.crst_seen*", "u_link.flush*"]
+to = ["u_feeder.u_req_sync.meta*", "u_feeder.u_seen_sync.meta*", "u_feeder.u_flush_sync.meta*"]
 modes = ["func"]
-reason = "req and crst_seen are levels of the fabric, each taken into the compute domain by a dm_sync"
+reason = "req, crst_seen and flush are levels of the fabric, each taken into the compute domain by a dm_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_feeder.ack*", "u_feeder.crst*"]
-to = ["u_link.u_ack_sync.meta*", "u_link.u_crst_sync.meta*"]
+from = ["u_feeder.ack*", "u_feeder.crst*", "u_feeder.flushed*"]
+to = ["u_link.u_ack_sync.meta*", "u_link.u_crst_sync.meta*", "u_link.u_flushed_sync.meta*"]
 modes = ["func"]
-reason = "ack and crst are levels of the compute domain, each taken into the fabric by a dm_sync"
+reason = "ack, crst and flushed are levels of the compute domain, each taken into the fabric by a dm_sync"
 
 # held data
 [[crossing]]

@@ -104,11 +104,11 @@ sp-signoff: $(SPM)/final.def $(SPM)/final.gds
 .PHONY: sp-netlist sp-chains sp-vt sp-budget sp-spares sp-checks sp-views sp-footprint sp-release sp-handoff sp-all
 
 # eight tiles, two single-port memories and sixteen chains in the synthesized netlist; release 1.4's must fail
-sp-netlist: $(SPM)/synth/gokarna_dm.v $(SE)/synth/gokarna_dm.v checks/netlist_shape.py
+sp-netlist: $(SPM)/synth/gokarna_dm.v $(SP_TOP)/synth/gokarna_dm.v checks/netlist_shape.py
 	python3 checks/netlist_shape.py $< --top gokarna_dm --instances dm_tile 8 --instances $(SPM_MEMORY) 2 \
 	  --port scan_in 16 --port scan_out 16
 	$(EXPECT) fail sp-netlist-two-port $(SPM)/netlist_two_port.log 'FAIL netlist shape: 0 instances of $(SPM_MEMORY), 2 expected' \
-	  python3 checks/netlist_shape.py $(SE)/synth/gokarna_dm.v --top gokarna_dm --instances dm_tile 8 \
+	  python3 checks/netlist_shape.py $(SP_TOP)/synth/gokarna_dm.v --top gokarna_dm --instances dm_tile 8 \
 	  --instances $(SPM_MEMORY) 2 --port scan_in 16 --port scan_out 16
 
 sp-chains: $(SPM)/final.def $(SP_TILE)/final.def
@@ -163,12 +163,12 @@ sp-views: $(SPM)/views/gokarna_dm.lef $(SPM)/views/gokarna_dm_SS.lib $(SPM)/view
 # The top's abstract has the outline and signal pins of release 1.4's, and so of release 1.0's. The taller
 # memories cover rows whose M1 and M2 rails release 1.4's abstract shows at the west edge, so the supply pins
 # may lose those shapes and gain none; compared the other way round, they must fail.
-sp-footprint: $(SPM)/views/gokarna_dm.lef $(SE)/views/gokarna_dm.lef checks/lef_footprint.py
-	python3 checks/lef_footprint.py $(SE)/views/gokarna_dm.lef $(SPM)/views/gokarna_dm.lef --macro gokarna_dm \
+sp-footprint: $(SPM)/views/gokarna_dm.lef $(SP_TOP)/views/gokarna_dm.lef checks/lef_footprint.py
+	python3 checks/lef_footprint.py $(SP_TOP)/views/gokarna_dm.lef $(SPM)/views/gokarna_dm.lef --macro gokarna_dm \
 	  --supply-subset
 	$(EXPECT) fail sp-footprint-supply-added $(SPM)/views/footprint_reversed.log \
 	  'FAIL lef_footprint: .* differs from .* in 2 places' \
-	  python3 checks/lef_footprint.py $(SPM)/views/gokarna_dm.lef $(SE)/views/gokarna_dm.lef --macro gokarna_dm \
+	  python3 checks/lef_footprint.py $(SPM)/views/gokarna_dm.lef $(SP_TOP)/views/gokarna_dm.lef --macro gokarna_dm \
 	  --supply-subset
 
 # from RTL to the derivative's sign-off, checks and views; SPM_SIGNOFF_FLAGS=--record renews its rows of

@@ -91,9 +91,23 @@ grade-tile-signoff: $(GRADE_TILE)/final.def $(GRADE_TILE)/final.gds
 	  --out $(GRADE_TILE_SIGNOFF_OUT) > $(GRADE_TILE_SIGNOFF_OUT).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(GRADE_TILE_SIGNOFF_OUT).log; exit $$status
 
-# the top: release 1.1's sources (the frozen RTL with eco/rtl.patch, as make eco-src applies it), synthesized
-# at the grade's period with the grade tile's views, and laid out by the stages of the 1.0 GHz top
-GRADE_TOP_RTL := $(ECO_RTL)
+# the top: release 1.1's sources (the frozen RTL with eco/rtl.patch, as make eco-src applies it) with the
+# channel's mend, synthesized at the grade's period with the grade tile's views, and laid out by the stages of
+# the 1.0 GHz top
+GRADE_SRC := $(GRADE_TOP)/src
+GRADE_TOP_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
+GRADE_BENCH := $(GRADE_SRC)/tb/gokarna_dm_ref_pkg.sv $(GRADE_SRC)/tb/gokarna_dm_tb.sv
+
+$(GRADE_SRC)/applied: $(ECO_SRC)/applied chan/rtl.patch
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
+	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < chan/rtl.patch
+	touch $@
+$(GRADE_TOP_RTL) $(GRADE_BENCH): $(GRADE_SRC)/applied ;
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)/applied
+
 GRADE_TOP_MACRO_LIBS = $(MEMORY_LIB) $(GRADE_VIEWS)/dm_tile_SS.lib
 GRADE_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(MEMORY_SESSION) $(GRADE_VIEWS)/dm_tile.lef \
   $(GRADE_VIEWS)/dm_tile_SS.lib sdc/gokarna_dm_1200.sdc
@@ -102,7 +116,7 @@ grade_top_env = BUILD_DIR=$(GRADE_TOP) TILE_VIEWS=$(GRADE_VIEWS) NETLIST=$(GRADE
 
 .PHONY: grade-top-synth grade-top-place grade-top-final grade-top-signoff grade-top-views
 
-$(GRADE_TOP)/synth/gokarna_dm.v: $(ECO_SRC)/applied sdc/gokarna_dm_1200.sdc tools/synth.tcl flow/common/kit.tcl \
+$(GRADE_TOP)/synth/gokarna_dm.v: $(GRADE_SRC)/applied sdc/gokarna_dm_1200.sdc tools/synth.tcl flow/common/kit.tcl \
   $(GRADE_VIEWS)/dm_tile_SS.lib
 	mkdir -p $(@D)
 	$(call logged,DM_MODE=func MACRO_LIBS="$(GRADE_TOP_MACRO_LIBS)" $(SYNTHESIZE) gokarna_dm sdc/gokarna_dm_1200.sdc $(@D) $(GRADE_TOP_RTL),$(@D)/synth.log)
@@ -203,12 +217,12 @@ grade-vt: $(GRADE_TOP)/final.def $(GRADE_TILE)/final.def
 	python3 checks/vt_mix.py $(GRADE_TOP)/final.def
 	python3 checks/vt_mix.py $(GRADE_TOP)/final.def --block dm_tile=$(GRADE_TILE)/final.def
 
-# the checks of the top on the grade's layout, constraints, tile, bench period and RTL (release 1.1's)
+# the checks of the top on the grade's layout, constraints, tile, bench period and RTL
 GRADE_CHECKS = CHECK_TOP=$(GRADE_TOP) CHECK_SDC=sdc/gokarna_dm_1200.sdc TILE_FINAL=$(GRADE_TILE)/final \
   TILE_VIEWS=$(GRADE_VIEWS) FLAT=$(GRADE_TOP)/flat POWER=$(GRADE_TOP)/power POWER_PERIOD=0.833 \
   CROSSINGS=$(GRADE_TOP)/crossings PORTS=$(GRADE_TOP)/ports RESET_X=$(GRADE_TOP)/reset_x \
-  RESET_X_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_RTL))" BENCH="$(ECO_BENCH)"
-grade-checks: $(ECO_SRC)/applied
+  RESET_X_RTL="$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(DESIGN_RTL))" BENCH="$(GRADE_BENCH)"
+grade-checks: $(GRADE_SRC)/applied
 	$(MAKE) grade-sdc-check
 	$(MAKE) grade-tile-checks grade-tile-scan-flush grade-tile-equiv
 	$(MAKE) grade-top-chains grade-vt

@@ -1,6 +1,7 @@
-# Release 1.4's base: release 1.3 laid out again with spare-cell islands at both levels, for metal-only
-# changes. The function, settings, outline and pins of release 1.3; the islands go in after global
-# placement, ahead of legalization and every repair. Its builds and tile views have folders of their own.
+# Release 1.4: release 1.3 laid out again with spare-cell islands at both levels, for metal-only changes, with
+# the ID register and the channel's mend in its sources. The settings, outline and pins of release 1.3; the
+# islands go in after global placement, ahead of legalization and every repair. Its builds and tile views have
+# folders of their own.
 
 SP_TILE := build/tile_spare
 SP_TOP := build/top_spare
@@ -76,9 +77,21 @@ spare-tile-signoff: $(SP_TILE)/final.def $(SP_TILE)/final.gds
 # each memory's clock gate one buffer nearer the root than the leaf that it was taken from
 SP_MACRO_GATE_LEVEL := 1
 
-# the top: release 1.3's sources, synthesized with the base tile's views
-SP_TOP_RTL := $(LP_TOP_RTL)
-SP_BENCH := $(LP_BENCH)
+# the top: release 1.4's sources (release 1.3's with the ID register of id/rtl.patch) with the channel's mend,
+# synthesized with the base tile's views
+SPARE_SRC := $(SP_TOP)/src
+SP_TOP_RTL := $(patsubst rtl/%,$(SPARE_SRC)/rtl/%,$(TOP_RTL))
+SP_BENCH := $(SPARE_SRC)/tb/gokarna_dm_ref_pkg.sv $(SPARE_SRC)/tb/gokarna_dm_tb.sv
+
+$(SPARE_SRC)/applied: $(ID_SRC)/applied chan/rtl.patch
+	rm -rf $(SPARE_SRC)
+	mkdir -p $(SPARE_SRC)
+	cp -r $(ID_SRC)/rtl $(ID_SRC)/tb $(SPARE_SRC)/
+	patch -d $(SPARE_SRC) -p1 --forward --no-backup-if-mismatch < chan/rtl.patch
+	touch $@
+$(SP_TOP_RTL) $(SP_BENCH): $(SPARE_SRC)/applied ;
+.PHONY: spare-src
+spare-src: $(SPARE_SRC)/applied
 SP_TOP_MACRO_LIBS = $(MEMORY_LIB) $(SP_VIEWS)/dm_tile_SS.lib
 SP_TOP_SESSION := flow/common/kit.tcl flow/common/scan.tcl flow/top/load.tcl $(MEMORY_SESSION) $(SP_VIEWS)/dm_tile.lef \
   $(SP_VIEWS)/dm_tile_SS.lib sdc/gokarna_dm.sdc
@@ -87,7 +100,7 @@ sp_top_env = BUILD_DIR=$(SP_TOP) TILE_VIEWS=$(SP_VIEWS) NETLIST=$(SP_TOP)/synth/
 
 .PHONY: spare-top-synth spare-top-place spare-top-final spare-top-signoff spare-top-views
 
-$(SP_TOP)/synth/gokarna_dm.v: $(LP_SRC)/applied sdc/gokarna_dm.sdc tools/synth.tcl flow/common/kit.tcl \
+$(SP_TOP)/synth/gokarna_dm.v: $(SPARE_SRC)/applied sdc/gokarna_dm.sdc tools/synth.tcl flow/common/kit.tcl \
   $(SP_VIEWS)/dm_tile_SS.lib
 	mkdir -p $(@D)
 	$(call logged,DM_MODE=func MACRO_LIBS="$(SP_TOP_MACRO_LIBS)" $(SYNTHESIZE) gokarna_dm sdc/gokarna_dm.sdc $(@D) $(SP_TOP_RTL),$(@D)/synth.log)
@@ -208,8 +221,8 @@ spare-vt: $(SP_TOP)/final.def $(SP_TILE)/final.def
 SP_CHECKS = CHECK_TOP=$(SP_TOP) CHECK_SDC=sdc/gokarna_dm.sdc TILE_FINAL=$(SP_TILE)/final \
   TILE_VIEWS=$(SP_VIEWS) FLAT=$(SP_TOP)/flat POWER=$(SP_TOP)/power POWER_PERIOD=1 \
   CROSSINGS=$(SP_TOP)/crossings PORTS=$(SP_TOP)/ports RESET_X=$(SP_TOP)/reset_x \
-  RESET_X_RTL="$(patsubst rtl/%,$(LP_SRC)/rtl/%,$(DESIGN_RTL))" BENCH="$(SP_BENCH)" KIT_VTS="$(SP_VTS)"
-spare-checks: $(LP_SRC)/applied
+  RESET_X_RTL="$(patsubst rtl/%,$(SPARE_SRC)/rtl/%,$(DESIGN_RTL))" BENCH="$(SP_BENCH)" KIT_VTS="$(SP_VTS)"
+spare-checks: $(SPARE_SRC)/applied
 	$(MAKE) spare-tile-checks spare-tile-scan-flush spare-tile-equiv
 	$(MAKE) spare-top-chains spare-vt
 	$(MAKE) check-floorplan clock-crossings port-timing flat-timing reset-x $(SP_CHECKS)
@@ -241,8 +254,8 @@ spare-release:
 	$(MAKE) spare-tile-signoff SP_SIGNOFF_FLAGS=--release SP_TILE_SIGNOFF_OUT=$(SP_TILE)/signoff-release
 	$(MAKE) spare-top-signoff SP_SIGNOFF_FLAGS=--release SP_TOP_SIGNOFF_OUT=$(SP_TOP)/signoff-release
 
-# hand-off views of release 1.4's base under build/handoff-1.4-base, as for the other releases
-SP_HANDOFF := build/handoff-1.4-base
+# hand-off views of release 1.4 under build/handoff-1.4, as for the other releases
+SP_HANDOFF := build/handoff-1.4
 SP_TILE_HANDOFF := $(SP_TILE)/final.gds $(SP_TOP)/flat/dm_tile.v $(SP_VIEWS)/dm_tile.lef sdc/dm_tile.sdc
 SP_TOP_HANDOFF := $(SP_TOP)/final.gds $(SP_TOP)/flat/gokarna_dm.v $(SP_TOP)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
 spare-handoff: spare-top-views spare-maps $(call handoff_signoff,$(SP_TILE_SIGNOFF_OUT)) $(call handoff_signoff,$(SP_TOP_SIGNOFF_OUT))
@@ -255,10 +268,13 @@ spare-handoff: spare-top-views spare-maps $(call handoff_signoff,$(SP_TILE_SIGNO
 	cp $(SP_TOP)/views/gokarna_dm_*.lib $(SP_HANDOFF)/gokarna_dm/lib/
 	cp $(SP_TOP)/spares.tsv $(SP_HANDOFF)/gokarna_dm/spares.tsv
 	cd $(SP_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(SP_HANDOFF)/SHA256SUMS) files of release 1.4's base in $(SP_HANDOFF)"
+	@echo "handoff: $$(wc -l < $(SP_HANDOFF)/SHA256SUMS) files of release 1.4 in $(SP_HANDOFF)"
 
-# Release 1.4: the ID register added to the base's routed top by a metal-only ECO. The gates of
-# id/eco.patch.tsv go onto free spares, and only the nets that they join are routed again.
+# Release 1.4 up to commit ea5677c: the ID register added to the base's routed top by a metal-only ECO. The
+# gates of id/eco.patch.tsv go onto free spares, and only the nets that they join are routed again. The spare
+# kit holds no flops, so the channel's mend could not be made this way, and release 1.4 is now the top above
+# with the ID register in its sources. These rules are kept for that commit; make signoff, release, handoff
+# and CI no longer run them, and on today's base they cannot run.
 SE := build/spare_eco
 SE_PATCH := id/eco.patch.tsv
 SE_RTL := $(patsubst rtl/%,$(ID_SRC)/rtl/%,$(TOP_RTL))
@@ -369,7 +385,7 @@ spare-eco-release:
 	$(MAKE) spare-eco-signoff SE_SIGNOFF_FLAGS=--release SE_SIGNOFF_OUT=$(SE)/signoff-release
 
 # hand-off of release 1.4: the base's tile and the ECO's top, with the spare maps of both levels
-SE_HANDOFF := build/handoff-1.4
+SE_HANDOFF := build/handoff-1.4-eco
 SE_TOP_HANDOFF := $(SE)/final.gds $(SE)/netlist/gokarna_dm.v $(SE)/views/gokarna_dm.lef sdc/gokarna_dm.sdc
 spare-eco-handoff: spare-eco-views spare-eco-maps spare-eco-masks $(SE)/netlist/gokarna_dm.v \
   $(call handoff_signoff,$(SE_SIGNOFF_OUT))
