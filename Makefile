@@ -10,6 +10,7 @@ include flow/eco/eco.mk
 include tests/ratios/ratios.mk
 include tests/link/link.mk
 include tests/link/link_sp.mk
+include tests/link/freset.mk
 include tests/select6/select6.mk
 
 TILE := build/tile
@@ -389,7 +390,6 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF) $(ECO_HANDOFF) views/dm_tile_SS.lib top-
 	$(MAKE) grade-handoff
 	$(MAKE) lp-handoff
 	$(MAKE) spare-handoff
-	$(MAKE) spare-eco-handoff
 	$(MAKE) dm6-handoff
 	$(MAKE) sp-handoff
 

@@ -47,8 +47,8 @@ report eco-patches
 step eco-function signoff run signoff/gokarna_dm_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm-eco-function" &
 
 # release 1.2, the 1200 MHz grade: its constraints as the generator writes them, the grade's own check scripts,
-# and the function checks of both levels at 833 ps
-step grade-sdc make grade-check-scripts
+# its sources with the channel's mend, and the function checks of both levels at 833 ps
+step grade-sdc make grade-check-scripts grade-src
 report grade-sdc
 step grade-tile-function signoff run signoff/dm_tile_1200.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_1200-function" &
 step grade-top-function signoff run signoff/gokarna_dm_1200.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_1200-function" &
@@ -59,13 +59,12 @@ report lp-src
 step lp-tile-function signoff run signoff/dm_tile_lp.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_lp-function" &
 step lp-top-function signoff run signoff/gokarna_dm_lp.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_lp-function" &
 
-# release 1.4: the ID patches still apply, the patched bench fails on release 1.3 as it must, and the function
-# checks of both base levels and of the ECO's top
-step id-src make id-src id-bench-before
+# release 1.4: the ID patches still apply, the patched bench fails on release 1.3 as it must, the channel's
+# mend applies, and the function checks of both levels
+step id-src make id-src id-bench-before spare-src
 report id-src
 step spare-tile-function signoff run signoff/dm_tile_spare.toml --only lock,design,bench -j 3 --out "$logs/dm_tile_spare-function" &
 step spare-top-function signoff run signoff/gokarna_dm_spare.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_spare-function" &
-step spare-eco-function signoff run signoff/gokarna_dm_spare_eco.toml --only lock,design,bench -j 3 --out "$logs/gokarna_dm_spare-eco-function" &
 
 # release 1.5: the six-candidate patches still apply, the patched bench fails on release 1.4 as it must, and
 # the function checks of the derivative's top
@@ -103,6 +102,11 @@ report link-reset-sweep
 step sp-link-sweep make sp-link-sweep sp-link-sweep-faults
 report sp-link-sweep
 
+# the mended link and feeder of releases 1.4 and 1.6 under a fabric reset at every edge of each operation, and
+# the same sweep failing on both as they were before the mend
+step link-freset-sweep make link-freset-sweep link-freset-before
+report link-freset-sweep
+
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off
 step tile-flow make ci-tile build/tile/place.odb
 report tile-flow
@@ -137,7 +141,7 @@ report lp-top-flow
 step lp-top-early signoff run signoff/gokarna_dm_lp.toml --early build/top_lp/place.def -j "$THREADS" --out "$logs/gokarna_dm_lp-early"
 report lp-top-early
 
-# release 1.4's base: the tile and the top through placement with their spare islands, each with its early
+# release 1.4: the tile and the top through placement with their spare islands, each with its early
 # sign-off, and the spare check on its good and bad cases
 step spare-tile-flow make build/tile_spare/place.odb build/tile_spare/place.def
 report spare-tile-flow
@@ -186,7 +190,6 @@ report lp-tile-function
 report lp-top-function
 report spare-tile-function
 report spare-top-function
-report spare-eco-function
 report dm6-function
 report sp-function
 
