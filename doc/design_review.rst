@@ -69,9 +69,12 @@ exercises each case. It records where a case is covered, not a result.
        the reset was completed by the acknowledge of the old one.
      - high
      - The commit payload is in a holding register without reset, copied
-       once at the request rise. After a fabric reset, ``CTRL`` writes and
-       library accesses wait for the read-back of the committed copy.
-     - freset
+       once at the request rise. After a fabric reset the fabric holds
+       ``flush`` high until the compute domain, idle with ``req`` seen low,
+       answers ``flushed``, and it loads the holding register and raises
+       ``req`` only after that. ``CTRL`` writes and library accesses then
+       wait for the read-back of the committed copy.
+     - freset, ``make link-freset-sweep``
    * - R7
      - A library read during a swap needed the read port that the feeder was
        using. A second ``CTRL`` write changed the command while the compute

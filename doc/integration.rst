@@ -260,6 +260,9 @@ the pin sides. Figures below come from the working build of ``runs/dm6-1.rst``.
      - 0x444D0014; ``CAND_EN`` 8 bits, reset 0xFF
      - 0x444D0615, the candidate count in bits 15:8; ``CAND_EN`` bits 6 and 7
        read 0, reset 0x3F
+   * - compute domain's part of a commit
+     - 12 ``clk`` cycles
+     - 10 ``clk`` cycles
    * - power at full load, TT
      - 99.16 mW (tiles 8 x 11.69)
      - 75.14 mW (tiles 6 x 11.69)

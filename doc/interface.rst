@@ -226,8 +226,8 @@ gives the same labels.
      - 0xFFAA5500
    * - (4, 4, 4, 4)
      - 63063000
-     - 63062999
-     - 0x0055AAFF
+     - 16777215 (0xFFFFFF)
+     - 0x3637BA11
    * - (2, 3, 4, 7)
      - 14414400
      - 10000000
@@ -345,6 +345,8 @@ address phase at every ``hclk`` edge at which ``hsel``, ``hready`` and
 
 * Only word transfers (``hsize`` = 2) at word-aligned addresses are supported.
 * IDLE and BUSY transfers get an OKAY response with no wait state.
+* While the slave has no data phase of its own, ``hreadyout`` is 1 and
+  ``hresp`` is 0.
 * SEQ is treated as NONSEQ, so each beat of a burst is decoded on its own
   address.
 * Any other size, any address with ``haddr[1:0]`` not 0 and any unmapped
@@ -616,7 +618,7 @@ Its low word is at byte address 0x400 + 8e and its high word at 0x404 + 8e.
 That is, ``haddr[9:3]`` is the entry and ``haddr[2]`` selects the high word. A
 write changes only the word that it addresses. A read returns a word of the
 current shadow copy, and it sees every write to that copy that completed before
-its address phase. Entries with k at or above ``CANDIDATES`` are stored but
+its data phase. Entries with k at or above ``CANDIDATES`` are stored but
 never fed to a tile.
 
 .. list-table:: Library entry (64 bits)
@@ -677,7 +679,10 @@ make active (COPY xor SWAP), ``SET`` and ``CAND_EN``. Later writes of ``SET`` or
 ``CAND_EN`` are held until PENDING clears, so they cannot change a commit in
 flight. The compute domain then loads the entries of that set from that copy
 into the tiles and switches all tiles at one ``clk`` edge. When the fabric sees
-the acknowledge, COPY takes the new copy and PENDING clears.
+the acknowledge, COPY takes the new copy and PENDING clears. PENDING clears at
+most 4 ``hclk`` cycles and 18 ``clk`` cycles after the ``CTRL`` write completes,
+a previous handshake that is still closing included (16 ``clk`` cycles in
+release 1.5 and 26 in release 1.6).
 
 The switch falls at one acceptance edge X. Every index accepted before X uses
 the old parameters in every tile, and every index accepted at or after X uses
@@ -734,6 +739,9 @@ document holds for it, with the differences listed here.
    * - ``ID``
      - 0x444D0014
      - 0x444D0615
+   * - compute domain's part of a commit
+     - 12 ``clk`` cycles
+     - 10 ``clk`` cycles
 
 The index, result and AHB-Lite ports, their timing and the latency of 49
 ``clk`` cycles are unchanged. Chain k runs from ``scan_in[k]`` through tile
@@ -942,7 +950,11 @@ counted in edges of the clock that receives each one:
 * Call the ``hclk`` edges after ``clk`` edge a + 2 h1, h2, h3 and so on. The
   fabric acts on the reset from h2, and ``STATUS`` shows CRST = 1 from h3, so
   the first read that returns CRST = 1 completes at h4. If the fabric logic is
-  in reset at h3, CRST rises at its first running edge instead.
+  in reset at h3, CRST rises at its first running edge instead. If the
+  compute domain is in reset when the fabric leaves its own reset, the fabric
+  acts on it from the cycle that ends at edge a + k + 2 of the fabric reset,
+  so a held ``CTRL`` write, library read or ``NOVALID`` access (and in release
+  1.6 a library write) shows its first ERROR cycle there.
 * The compute domain lowers its level at the later of ``clk`` edge a + k + 2
   and the 3rd ``clk`` edge after the ``hclk`` edge from which ``STATUS`` shows
   CRST = 1.
@@ -1043,17 +1055,21 @@ may not take effect, and the master must treat it as lost. ``hreadyout`` is 1
 after edge a + 2 at the latest, and it stays 1 until ``hresetn`` rises.
 
 The address phase of the slave is captured by registers without reset. A
-transfer whose address phase falls at edge a + k or a + k + 1 is therefore
-captured. It is held with ``hreadyout`` = 0 while the fabric logic is in reset,
+transfer (NONSEQ or SEQ) whose address phase falls at edge a + k or a + k + 1
+is therefore captured. It is held with ``hreadyout`` = 0 while the fabric logic is in reset,
 and then completes as it would at any other time, at edge a + k + 2 at the
 earliest. It is never lost and never answered with ERROR because of the reset.
+An IDLE or BUSY there gets OKAY with no wait state.
 
 The registers take their reset values, so ``SET`` = 0, ``CAND_EN`` = 0xFF,
 ``CTRL`` = 0, ABORTED = 0, COPY = 0 and SYNCED = 0. Software must write ``SET``
-and ``CAND_EN`` again before the next commit. The fabric then reads the committed
-copy back from the compute domain. When the read-back completes, COPY shows the
+and ``CAND_EN`` again before the next commit. Once the compute domain has
+finished any operation that the reset cut, the fabric reads the committed copy
+back from it. When the read-back completes, COPY shows the
 copy that the compute domain made active by its last commit (0 if it has made
-none since its own last reset) and SYNCED becomes 1. While SYNCED = 0,
+none since its own last reset) and SYNCED becomes 1. After a compute reset the
+committed library can be in either copy, so a driver that does not know which
+copy holds it writes the library to the shadow copy and swaps. While SYNCED = 0,
 ``CTRL`` writes and library accesses are held. If CRST = 1 when the fabric
 leaves reset, or rises during the read-back, SYNCED becomes 1 at once and COPY
 stays 0, because no copy is active in the compute domain.
@@ -1151,8 +1167,11 @@ follows.
    * - fabric reset during a commit
      - A commit that the compute domain has started completes and is never
        torn. After the read-back COPY shows it and SYNCED = 1. A commit whose
-       ``CTRL`` write completed at edge a or a + 1 may or may not start, and
-       COPY after the read-back shows which.
+       ``CTRL`` write completed at edge a or a + 1, or whose request the
+       compute domain had not taken by edge a + 2, may or may not start, and
+       COPY after the read-back shows which. The compute domain takes a
+       request at the third ``clk`` edge after the ``hclk`` edge that follows
+       the ``CTRL`` write. Every later operation gets its own answer.
    * - fabric reset during a library read or ``NOVALID`` access
      - The transfer is lost. A ``NOVALID`` clear in flight may or may not
        take effect.

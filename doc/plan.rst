@@ -319,6 +319,10 @@ SRAM contents.
    * - ``crst_seen``
      - fabric to compute
      - the fabric has seen the compute reset, through ``dm_sync``
+   * - ``flush``
+     - fabric to compute
+     - the fabric has been reset and waits for the compute domain to be idle,
+       through ``dm_sync``
    * - ``ack``
      - compute to fabric
      - acknowledge level, through ``dm_sync``
@@ -329,6 +333,10 @@ SRAM contents.
    * - ``crst``
      - compute to fabric
      - the compute domain is or was in reset, through ``dm_sync``
+   * - ``flushed``
+     - compute to fabric
+     - answer to ``flush``: the compute domain is idle and has seen ``req``
+       low, through ``dm_sync``
 
 .. list-table:: Operations
    :header-rows: 1
@@ -356,7 +364,9 @@ SRAM contents.
 The channel follows these rules:
 
 * One operation at a time. The fabric raises ``req`` only while its synchronized
-  ``ack`` is low.
+  ``ack`` and ``flushed`` are low and ``flush`` is low.
+* The fabric writes the holding register only while ``req`` is low, and never
+  while it is in reset or ``flush`` is high.
 * The compute domain copies the holding register once, when it sees the
   synchronized ``req`` rise while idle. It then performs the operation, writes
   the result, raises ``ack``, waits for ``req`` to fall and drops ``ack``.
@@ -405,16 +415,22 @@ and then ``req`` low, so a request from before the reset never runs. The fabric
 keeps COPY and keeps the committed copy out of reach of the bus.
 
 A fabric reset alone returns the registers and the fabric side of the channel to
-their reset values (COPY = 0, SYNCED = 0, ``req`` = 0, ``crst_seen`` = 0). The
-compute domain keeps running with its committed parameters, and a commit that it
-has started finishes from its own copy of the holding register. After the reset
-the fabric waits for its synchronized ``ack`` to be low and starts a READBACK,
-whose result sets COPY (0 when known is 0) and SYNCED. If the compute domain
-was still finishing an earlier commit, that commit's acknowledge answers the
-READBACK, and its result is the right one because every result carries known
-and copy. If CRST is 1 when the fabric leaves reset, or rises before the
-READBACK completes, the fabric sets SYNCED at once and keeps COPY, because no
-copy is active in the compute domain. A fabric reset never starts a commit.
+their reset values (COPY = 0, SYNCED = 0, ``req`` = 0, ``crst_seen`` = 0,
+``flush`` = 1). The compute domain keeps running with its committed parameters,
+and an operation that it has started finishes from its own copy of the holding
+register. Its acknowledge then goes unanswered and falls when the compute
+domain sees ``req`` low. The compute domain raises ``flushed`` once it is idle
+with its synchronized ``req`` low and ``flush`` high, and drops it when
+``flush`` falls. The fabric drops ``flush`` when it sees ``flushed``, and its
+channel is free again when ``flushed`` has fallen. Every operation that the
+compute domain took before the reset has then ended, and no acknowledge of one
+of them can answer a later request. The fabric then starts a READBACK, whose
+result sets COPY (0 when known is 0) and SYNCED. If CRST is 1 when the fabric
+leaves reset, or rises before the READBACK completes, the fabric sets SYNCED at
+once and keeps COPY, because no copy is active in the compute domain. A fabric
+reset never starts a commit. A commit whose request the compute domain had not
+taken when the fabric reset started may or may not run, and the READBACK shows
+which.
 
 The address phase of the AHB slave is captured by registers without reset that
 sample at every ``hclk`` edge with ``hready`` high. A transfer in the two edges
