@@ -406,3 +406,4 @@ include dm6/dm6.mk
 include sp/sp.mk
 include sp/bench.mk
 include sp/top.mk
+include chan/chan.mk

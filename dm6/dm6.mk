@@ -3,7 +3,7 @@
 
 DM6 := build/top_dm6
 DM6_SRC := $(DM6)/src
-DM6_PATCHES := dm6/rtl.patch dm6/bench.patch chan/rtl.patch
+DM6_PATCHES := dm6/rtl.patch dm6/bench.patch chan/rtl.patch chan/bench.patch
 DM6_WORK := build/dm6_bench
 
 .PHONY: dm6-src dm6-bench

@@ -1074,6 +1074,22 @@ copy holds it writes the library to the shadow copy and swaps. While SYNCED = 0,
 leaves reset, or rises during the read-back, SYNCED becomes 1 at once and COPY
 stays 0, because no copy is active in the compute domain.
 
+With the compute domain idle and CRST = 0, the read-back follows the reset at
+these edges, counted as for the compute reset:
+
+* The compute domain answers the fabric's flush at the 3rd ``clk`` edge after
+  ``hclk`` edge a + 2. Call the ``hclk`` edges after it f1, f2 and so on.
+* The fabric ends the flush at the later of f3 and edge a + k + 2, and the
+  compute domain withdraws its answer at the 3rd ``clk`` edge after that edge.
+* The fabric requests the read-back at the 3rd ``hclk`` edge after that ``clk``
+  edge, and the compute domain answers at the 5th ``clk`` edge after the
+  request. ``STATUS`` shows SYNCED = 1 from the 3rd ``hclk`` edge after that
+  answer, so the first read that returns SYNCED = 1 completes one edge later.
+
+A compute domain that is still running an operation answers the flush at the
+``clk`` edge after the one at which it finishes the operation and drops its
+acknowledge, and the rest follows as above.
+
 .. list-table:: STATUS after a reset
    :header-rows: 1
    :widths: 34 10 10 16 12 18

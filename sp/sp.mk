@@ -3,7 +3,7 @@
 
 SPM := build/top_sp
 SPM_SRC := $(SPM)/src
-SPM_PATCHES := sp/rtl.patch sp/bench.patch chan/sp.patch
+SPM_PATCHES := sp/rtl.patch sp/bench.patch chan/sp.patch chan/bench.patch
 SPM_WORK := build/sp_work
 SPM_MEMORY := fakeram7_256x32
 

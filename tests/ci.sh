@@ -103,8 +103,8 @@ step sp-link-sweep make sp-link-sweep sp-link-sweep-faults
 report sp-link-sweep
 
 # the mended link and feeder of releases 1.4 and 1.6 under a fabric reset at every edge of each operation, and
-# the same sweep failing on both as they were before the mend
-step link-freset-sweep make link-freset-sweep link-freset-before
+# the same sweep and the top bench's patched freset run failing on both as they were before the mend
+step link-freset-sweep make link-freset-sweep link-freset-before chan-bench-before
 report link-freset-sweep
 
 # the tile through placement, the equivalence of its netlist after global placement, its early sign-off

@@ -98,11 +98,13 @@ GRADE_SRC := $(GRADE_TOP)/src
 GRADE_TOP_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
 GRADE_BENCH := $(GRADE_SRC)/tb/gokarna_dm_ref_pkg.sv $(GRADE_SRC)/tb/gokarna_dm_tb.sv
 
-$(GRADE_SRC)/applied: $(ECO_SRC)/applied chan/rtl.patch
+$(GRADE_SRC)/applied: $(ECO_SRC)/applied chan/rtl.patch chan/bench.patch
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
-	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < chan/rtl.patch
+	for patch in chan/rtl.patch chan/bench.patch; do \
+	  patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	touch $@
 $(GRADE_TOP_RTL) $(GRADE_BENCH): $(GRADE_SRC)/applied ;
 .PHONY: grade-src

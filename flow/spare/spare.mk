@@ -83,11 +83,13 @@ SPARE_SRC := $(SP_TOP)/src
 SP_TOP_RTL := $(patsubst rtl/%,$(SPARE_SRC)/rtl/%,$(TOP_RTL))
 SP_BENCH := $(SPARE_SRC)/tb/gokarna_dm_ref_pkg.sv $(SPARE_SRC)/tb/gokarna_dm_tb.sv
 
-$(SPARE_SRC)/applied: $(ID_SRC)/applied chan/rtl.patch
+$(SPARE_SRC)/applied: $(ID_SRC)/applied chan/rtl.patch chan/bench.patch
 	rm -rf $(SPARE_SRC)
 	mkdir -p $(SPARE_SRC)
 	cp -r $(ID_SRC)/rtl $(ID_SRC)/tb $(SPARE_SRC)/
-	patch -d $(SPARE_SRC) -p1 --forward --no-backup-if-mismatch < chan/rtl.patch
+	for patch in chan/rtl.patch chan/bench.patch; do \
+	  patch -d $(SPARE_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	touch $@
 $(SP_TOP_RTL) $(SP_BENCH): $(SPARE_SRC)/applied ;
 .PHONY: spare-src

@@ -1,5 +1,5 @@
-# the benches at other clock ratios: release 1.1 at six clk/hclk pairs, release 1.0 at two and the tile at three
-# compute periods, every run side by side
+# the benches at other clock ratios: release 1.1 and the grade's sources (release 1.1's with the channel's
+# mend) at six clk/hclk pairs, release 1.0 at two and the tile at three compute periods, every run side by side
 
 RATIOS := build/ratios
 RATIOS_ECO_CLOCKS := 0.833/2.0,0.9/2.0,1.25/2.0,1.0/1.7,1.0/3.1,1.0/2.0
@@ -10,8 +10,9 @@ ratios_run = python3 tests/ratios/clock_ratios.py --simulate "$(call SIMULATE_CA
 
 .PHONY: clock-ratios clock-ratios-faults clock-ratios-2to1
 
-clock-ratios: $(ECO_SRC)/applied tests/ratios/clock_ratios.py
+clock-ratios: $(ECO_SRC)/applied grade-src tests/ratios/clock_ratios.py
 	$(ratios_run) --out $(RATIOS) --set 1.1 design.json $(ECO_SRC) $(RATIOS_ECO_CLOCKS) \
+	  --set 1.2 design.json $(GRADE_SRC) $(RATIOS_ECO_CLOCKS) \
 	  --set 1.0 design.json . $(RATIOS_1V0_CLOCKS) --set tile designs/dm_tile.json . $(RATIOS_TILE_CLOCKS)
 
 # faulty copies of release 1.1, each from one patch in tests/ratios
