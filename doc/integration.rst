@@ -9,6 +9,22 @@ specified in the interface document. Measured figures come from the clean
 ``make signoff`` run of ``runs/signoff-clean-1.rst`` (commit 5993004) unless
 they name another run.
 
+Channel mend
+------------
+
+Releases 1.2, 1.4, 1.5 and 1.6 carry a mend of the channel between the clocks.
+Before it, a fabric reset that cut a library read, a ``NOVALID`` access or a
+commit while the compute domain was still running it left the channel one reply
+behind, so that every later bus operation got the answer of the one before.
+Each of these tops was laid out again. Ports, pins, outlines, tiles, clocks,
+register map, ``ID`` values and latency are unchanged, so a chip takes the new
+top views, GDS, netlist and extraction of its release with the tile it already
+has. Software needs no change. After a fabric reset the read-back now waits
+until the compute domain has finished any operation that the reset cut, so
+SYNCED can take up to one commit longer to rise. Releases 1.0, 1.1 and 1.3 were
+not rebuilt and carry the defect. A chip that uses one of them should move to
+release 1.4, which has their pins and function with the ``ID`` register.
+
 Release 1.1
 -----------
 
@@ -140,10 +156,13 @@ The build sits beside the other releases (``make lp-signoff``, in
 Release 1.4, ID register and spare cells
 ----------------------------------------
 
-Release 1.4 is release 1.3 with a read-only ``ID`` register at 0x014, added by
-a metal-only ECO on a base that carries spare cells at both levels. A chip
-takes the base's tile views and GDS (``views/spare``, the tile is still
-``dm_tile``) with the ECO's top. Pins, pin order, outlines, clocks, register
+Release 1.4 is release 1.3 with a read-only ``ID`` register at 0x014. Up to
+commit ea5677c the register was added by a metal-only ECO on a base that
+carries spare cells at both levels, as this section describes. Since the
+channel mend (`Channel mend`_) the top is laid out again from release 1.4's
+sources, with the ``ID`` register synthesized and the same spare kit, and its
+figures are those of that section. A chip takes the tile views and GDS
+(``views/spare``, the tile is still ``dm_tile``) with the top. Pins, pin order, outlines, clocks, register
 map and latency are those of release 1.3, and ``make spare-footprint`` and
 ``make spare-eco-footprint`` hold the abstracts to release 1.0's. Figures
 below come from the clean ``make signoff`` of ``runs/signoff-clean-6.rst``.
@@ -173,13 +192,14 @@ Spare kit. The tile has 12 islands of 15 gates (RVT) and the top 16 islands of
 and a tie-low cell of its own, every input tied low and every output open
 (doc/plan.rst, Spare cells). The hand-off holds a map of each level's spares,
 ``spares.tsv``: name, island, kind, cell, place, what each input is tied to and
-the output net, written by ``checks/spares.py``. Release 1.4's map shows the 22
-spares that the ``ID`` register uses.
+the output net, written by ``checks/spares.py``. The ECO top's map showed the 22
+spares that the ``ID`` register used, and the top laid out again uses none.
 
-Each bit of the release field (``ID`` bits 7:0) is an AO21 spare whose input
-A2 sits on its island's tie-high net for a 1 and on its tie-low net for a 0, so
-a later release number is a change of one pin's wire per bit. The bits of
-DESIGN that read 1 are made the same way.
+In the ECO top each bit of the release field (``ID`` bits 7:0) was an AO21
+spare whose input A2 sat on its island's tie-high net for a 1 and on its
+tie-low net for a 0, so a later release number was a change of one pin's wire
+per bit. In the top laid out again the ``ID`` bits are synthesized logic, so a
+later release number is a metal-only change of a few spares.
 
 Making a metal-only change. Write the change as a patch list in the form of
 ``id/eco.patch.tsv``: a line per gate with its kind, its output (a new net, or
@@ -668,12 +688,10 @@ Hand-off views
 ``make handoff`` writes the views of release 1.1 under ``build/handoff/``, one
 folder a level, those of release 1.0 under ``build/handoff-1.0/``, release 1.2,
 the 1200 MHz grade, under ``build/handoff-1.2/``, release 1.3 under
-``build/handoff-1.3/``, the base of release 1.4 under ``build/handoff-1.4-base/``,
-release 1.4 under ``build/handoff-1.4/``, release 1.5 under
-``build/handoff-1.5/`` and release 1.6 under ``build/handoff-1.6/``, from the
-build that ``make signoff`` leaves. The hand-offs of release 1.4, its base and
-releases 1.5 and 1.6 add each level's spare map, release 1.4's the list of the
-masks that its ECO changed, and those of releases 1.5 and 1.6 hold the base tile
+``build/handoff-1.3/``, release 1.4 under ``build/handoff-1.4/``, release 1.5
+under ``build/handoff-1.5/`` and release 1.6 under ``build/handoff-1.6/``, from
+the build that ``make signoff`` leaves. The hand-offs of releases 1.4, 1.5 and
+1.6 add each level's spare map, and those of releases 1.5 and 1.6 hold the tile
 of release 1.4 beside their own top. The grade's folder holds the same files for its own
 tile and top, with ``dm_tile_1200.sdc`` and ``gokarna_dm_1200.sdc`` as the
 source constraints (``runs/release-4.rst``: 32 files). The top of release 1.1 is the ECO top, and

@@ -626,6 +626,63 @@ together), ``hwdata`` into the holding register (53, two buffers a bit, since
 those flops capture about 6 ps after the mean arrival that the budget counts
 from), SI pins of chain neighbours (43) and AHB-Lite inputs (5).
 
+Channel mend
+------------
+
+A fabric reset that cut a channel operation while the compute domain was still
+running it left the channel one reply behind for good. Out of reset the link
+took the low synchronized ack as idle and started its read-back, and the cut
+operation's late ack answered it. Every later bus operation then got the answer
+of the one before, so a later commit could clear PENDING before it had run and
+COPY could name the wrong copy. The link also reloaded its holding register at
+every edge while it was in reset, where the feeder could still copy it.
+
+The mend is a flush handshake (`plan.rst <plan.rst>`__, Crossing channel). The
+link resets with ``flush`` high and is free again only after the compute domain,
+idle with its synchronized req low, has answered ``flushed`` and dropped it
+again, and it never loads its holding register in reset or during the flush.
+``chan/rtl.patch`` mends the link and feeder of releases 1.0 to 1.5, and
+``chan/sp.patch`` those of release 1.6. ``chan/bench.patch`` extends the top
+bench's ``freset`` run with 30 cuts by the shortest fabric reset and with the
+read-back's exact edges after the flush, which the interface now gives. The
+frozen sources and the released patches are unchanged, and each mended
+configuration takes the patches after its own chain.
+
+.. list-table:: Releases and the mend
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - release
+     - configuration
+     - state
+   * - 1.0, 1.1, 1.3
+     - ``gokarna_dm``, ``gokarna_dm-eco``, ``gokarna_dm_lp``
+     - not rebuilt, carry the defect; release 1.4 replaces them
+   * - 1.2
+     - ``gokarna_dm_1200``
+     - top laid out again from release 1.1's sources with the mend
+   * - 1.4
+     - ``gokarna_dm_spare``
+     - top laid out again from release 1.4's sources (the ``ID`` register of
+       ``id/rtl.patch``) with the mend, on the same tile
+   * - 1.5
+     - ``gokarna_dm6``
+     - top laid out again with the mend
+   * - 1.6
+     - ``gokarna_dm_sp``
+     - top laid out again with the mend
+
+The spare kit holds no flop, so the mend could not be made as a metal-only ECO
+on release 1.4's routed top. Its ECO (``flow/spare/metal_eco.tcl``,
+``id/eco.patch.tsv``, ``signoff/gokarna_dm_spare_eco.toml``, ``make
+spare-eco-all``) runs at commit ea5677c and stays in the tree outside the build
+and CI. The tiles are unchanged. The crossing constraints take every
+``dm_sync`` of the link and feeder by one pattern, which finds the same cells in
+the designs before the mend, and release 1.0's routed DEF and SPEF came out
+byte-equal to those of `runs/signoff-clean-8.rst <../runs/signoff-clean-8.rst>`__.
+The first layouts and the mutants that led to the bench patch are in
+`runs/chan-1.rst <../runs/chan-1.rst>`__.
+
 Release commits
 ---------------
 
@@ -665,8 +722,7 @@ change documents and run records only.
 Hand-off views
 --------------
 
-``make handoff`` writes eight folders, one for each release and one for the
-base of release 1.4:
+``make handoff`` writes seven folders, one for each release:
 
 .. list-table::
    :header-rows: 1
@@ -682,10 +738,8 @@ base of release 1.4:
      - release 1.2, the 1200 MHz grade
    * - ``build/handoff-1.3/``
      - release 1.3
-   * - ``build/handoff-1.4-base/``
-     - the base of release 1.4
    * - ``build/handoff-1.4/``
-     - release 1.4, the ECO top with the base's tile
+     - release 1.4 with the channel mend, top and tile
    * - ``build/handoff-1.5/``
      - release 1.5, the six-candidate top with the base's tile
    * - ``build/handoff-1.6/``
@@ -697,10 +751,8 @@ routed netlist with its scan flops and lockups, and the SPEF and the effective
 SDC of each mode and corner that sign-off read, with a ``SHA256SUMS`` manifest.
 ``build/handoff/changed-from-1.0.txt`` lists the files that release 1.1 changed:
 the top's GDS, netlist, three Liberty views and three extractions. The hand-offs
-of release 1.4, its base and releases 1.5 and 1.6 add each level's spare map
-(``spares.tsv``, with the release bits of releases 1.5 and 1.6), and
-release 1.4's adds the list of the masks that its ECO changed
-(``masks-from-base.txt``). The table of files is in `integration.rst
+of releases 1.4, 1.5 and 1.6 add each level's spare map (``spares.tsv``, with
+the release bits of releases 1.5 and 1.6). The table of files is in `integration.rst
 <integration.rst>`__, which also says what differs between the grades and what
 releases 1.3 and 1.4 change. The tile's abstract and Liberty views are also
 committed in ``views/`` (1.0 GHz), ``views/1200`` (the grade), ``views/lp``
@@ -728,30 +780,30 @@ Commands
        link's sweep and its faulty links; for release 1.3 its patched sources,
        check scripts, the function checks of both levels and both levels placed
        with their early sign-off; for release 1.4 the ID patches and the bench's
-       failure on release 1.3, the function checks of the base's two levels and
-       of the ECO's top, both base levels placed with their spare islands and
-       early sign-off, the spare check's cases, and the link sweep with a
-       compute reset and its faulty links; for release 1.5 its patches and the
+       failure on release 1.3, the function checks of both levels, both levels
+       placed with their spare islands and early sign-off, the spare check's
+       cases, and the link sweep with a compute reset and its faulty links; for release 1.5 its patches and the
        bench's failure on release 1.4, its function checks, the selection test
        on its sources, its top placed with its early sign-off and its spare
        budget; for release 1.6 its patches and the bench's failure on release
        1.4, its generated constraints, its function checks, the link sweep with
        library writes and its write-path faults, its top placed with its early
-       sign-off and its spare budget
+       sign-off and its spare budget; and the fabric-reset sweep of the mended
+       channel with its run before the mend
    * - ``make signoff``
      - every level of release 1.0 from a clean checkout to GDS, the tile's
        views, both whole sign-offs and the project's scripts; then, side by
        side in four streams, the ECO of release 1.1 with its whole sign-off
        and scripts followed by both levels of the 1200 MHz grade, both levels
        of release 1.3 with their whole sign-offs, scripts and footprint checks,
-       and release 1.4 (its base's two levels, then the metal-only ECO) with
-       their whole sign-offs, scripts, spare maps, changed masks and footprint
-       checks, with release 1.4's base tile built before the streams and
+       and both levels of release 1.4 with their whole sign-offs, scripts,
+       spare maps and footprint checks, with release 1.4's tile built before
+       the streams and
        release 1.5 after release 1.3, and release 1.6 in a stream of its own;
        then the leakage at SS of releases 1.1 and 1.3 and release 1.6's
        footprint against release 1.4
    * - ``make release``
-     - the release bars of all twelve configurations on the build that ``make
+     - the release bars of all eleven configurations on the build that ``make
        signoff`` left, in four streams
    * - ``make dm6-all``, ``make dm6-final``, ``make dm6-signoff``
      - release 1.5: the top from release 1.4's sources with the ``dm6/``
@@ -797,11 +849,10 @@ Commands
        the worst and median path of each, at SS and FF, and the ceilings of
        ``HOLD_CEILINGS`` where a plan gives them
    * - ``make handoff``
-     - the hand-off views of the seven releases and of the base of release
-       1.4 under ``build/handoff-1.0/``, ``build/handoff/`` (1.1),
-       ``build/handoff-1.2/``, ``build/handoff-1.3/``,
-       ``build/handoff-1.4-base/``, ``build/handoff-1.4/``,
-       ``build/handoff-1.5/`` and ``build/handoff-1.6/``
+     - the hand-off views of the seven releases under ``build/handoff-1.0/``,
+       ``build/handoff/`` (1.1), ``build/handoff-1.2/``, ``build/handoff-1.3/``,
+       ``build/handoff-1.4/``, ``build/handoff-1.5/`` and
+       ``build/handoff-1.6/``
    * - ``make tile-final``, ``make top-final``, ``make eco``
      - one level from RTL to GDS, or the ECO on the routed top
    * - ``make tile-signoff``, ``make top-signoff``, ``make eco-signoff``
@@ -838,19 +889,18 @@ Commands
      - the power of the placed tile and of the tile after its tree, on the
        vectors run simulated on each stage's netlist
    * - ``make spare-signoff``
-     - the base of release 1.4 alone: both levels from RTL to GDS with their
-       spare islands in ``build/tile_spare`` and ``build/top_spare``, the
-       tile's views into ``views/spare``, both whole sign-offs, ``make
-       spare-checks``, the spare maps and ``make spare-footprint``
+     - release 1.4 alone: both levels from RTL to GDS with their spare islands
+       in ``build/tile_spare`` and ``build/top_spare``, the tile's views into
+       ``views/spare``, both whole sign-offs, ``make spare-checks``, the spare
+       maps and ``make spare-footprint``
+   * - ``make spare-src``, ``make grade-src``
+     - the sources of release 1.4 (``build/top_spare/src``) and of the grade
+       (``build/top_1200/src``) with ``chan/rtl.patch``
+   * - ``make spare-maps``
+     - the maps of each level's spares (``checks/spares.py``)
    * - ``make spare-eco-all``, ``make spare-eco``
-     - the metal-only ECO of ``id/eco.patch.tsv`` on the base's routed top
-       (``build/spare_eco``), with its whole sign-off, the project's scripts
-       (``make spare-eco-checks``), views and footprint; or the ECO's layout
-       alone
-   * - ``make spare-eco-masks``, ``make spare-maps``, ``make spare-eco-maps``
-     - the GDS layers that the ECO changed against the base
-       (``checks/gds_layers.py --metal-only``); the maps of each level's spares
-       (``checks/spares.py``)
+     - the metal-only ECO of ``id/eco.patch.tsv`` that made release 1.4 up to
+       commit ea5677c, which runs at that commit only (see `Channel mend`_)
    * - ``make id-src``, ``make id-bench``, ``make id-bench-before``
      - release 1.3's sources with the ID patches in ``build/spare_eco/src``; the
        bench's ``id`` and ``ahb`` runs on them; the ``id`` run on release 1.3,
@@ -862,16 +912,23 @@ Commands
        faulty links that it must catch
    * - ``make gds-layers-check``, ``make spares-check-scripts``
      - the layer comparison and the spare check on good and bad cases
+   * - ``make link-freset-sweep``, ``make link-freset-before``
+     - the mended link and feeder of release 1.4 (those of releases 1.2 and
+       1.5 are the same files) and of release 1.6 with its memories, the
+       link's reset asserted after every ``hclk`` edge of each channel
+       operation for 1, 2, 4 and 24 edges, 16 clock phases, at 2.0/2.0,
+       1.6/2.0, 1.0/1.0 and 3.0/0.5 ns, each later operation checked for its
+       own answer; and both as they were before the mend, which must fail
    * - ``make link-sweep``, ``make link-sweep-faults``
      - the fabric link of release 1.1 alone, a second request at every hclk
        edge around the close of a handshake, 16 clock phases, the six clock
        pairs of ``make clock-ratios``; and the two faulty links that it must
        catch
    * - ``make clock-ratios``
-     - the top bench of release 1.1 at six ``clk``/``hclk`` pairs, of release
-       1.0 at two, and the tile's bench at three compute periods (117 runs, 8 s
-       on 4 processes in `runs/clock-ratios-1.rst
-       <../runs/clock-ratios-1.rst>`__)
+     - the top bench of release 1.1 and of the grade's mended sources at six
+       ``clk``/``hclk`` pairs, of release 1.0 at two, and the tile's bench at
+       three compute periods (189 runs, 27 s on 4 processes in
+       `runs/chan-1.rst <../runs/chan-1.rst>`__)
    * - ``make clock-ratios-faults``
      - four faulty copies (a bench with ``hclk`` tied to the compute period,
        three faults of the RTL between the clocks), each of which must fail
@@ -957,6 +1014,18 @@ Open items and known weaknesses
   failing, because the feeder clears ``ack`` at the edge at which it raises
   ``crst``. It runs with no cell delays, so each synchronizer takes exactly two
   edges.
+- ``make link-freset-sweep`` drives the link's fabric side from a model of the
+  bus slave, not ``dm_ahb``, and holds the link's own reset for 1, 2, 4 or 24
+  edges, where the synchronized reset pin gives at least 3. It never resets the
+  compute domain after start-up, so a fabric reset during a compute reset, the
+  flush with the compute domain in reset and ABORTED are covered only by the
+  top's ``freset`` and ``creset`` runs. It issues a ``CTRL`` write only when
+  req and the feeder's synchronized req are low, where the bus can issue one as
+  soon as the last operation completes. A cut read-back reloads the holding
+  register with the same values, so a reload there is not seen. Its 1.0/1.0 ns
+  pair gives the same points as 2.0/2.0 ns, and it runs with no cell delays.
+  Releases 1.2 and 1.5 are covered through release 1.4, whose link and feeder
+  files are the same.
 - Release 1.3's tile draws 11.705 mW against its goal of 11.86 mW, 1.3% under
   it, and the top has 7.3% in hand. Sign-off's power leaves out glitches, and
   the memories' power comes from their typical Liberty (1.345 pJ an edge at
@@ -979,11 +1048,15 @@ Open items and known weaknesses
   share. A chip whose bumps or grid are weaker than the model of
   `integration.rst <integration.rst>`__ has no margin left there.
 - Release 1.4's base has no spare flop, so a change that needs new state or a
-  synchronizer needs the base layers. Its ECO patch (``id/eco.patch.tsv``)
-  names the base's own instances (``_2311_``, ``_2321_``, the drivers of
-  ``hrdata``), which hold only for this base's netlist. The stage stops when a
-  name is missing, and equivalence with the patched RTL's synthesis proves the
-  result, but a base synthesized again needs the list written again.
+  synchronizer needs the base layers. The channel's mend was such a change, so
+  release 1.4 was laid out again with the ``ID`` register and the mend in its
+  sources, and its metal-only ECO (``id/eco.patch.tsv``, which names the old
+  base's own instances) no longer applies to it. In the new layout the ``ID``
+  bits are synthesized logic, so a later release number is a metal change of a
+  few spares, not of one pin's wire per bit as in the ECO top.
+- The mended releases keep their ``ID`` values (0x444D0014, 0x444D0615,
+  0x444D0016), so software cannot tell a mended block from one built before
+  the mend.
 - The ECO stage's router counts the held nets' wires against their own special
   copies at its close (47,601 markers). The finish stage's check on the saved
   layout found 0, and sign-off's DRC passed.
@@ -1037,8 +1110,9 @@ Open items and known weaknesses
   first net of the tree.
 - Release 1.6's bench checks that a library write takes at least one wait
   state, not the count, and not that it takes one ``clk`` cycle fewer than a
-  read. At 1.0 GHz and 500 MHz both took 6 wait states. No bench run and no
-  sweep point resets the fabric during a library write.
+  read. At 1.0 GHz and 500 MHz both took 6 wait states. No run of the top's
+  bench resets the fabric during a library write. ``make link-freset-sweep``
+  does, on the link, feeder and memories alone.
 - Release 1.6's link sweep (``make sp-link-sweep``) has the bus side as a
   model, as release 1.3's has, and every synchronizer takes exactly two edges.
   Its faults are checked at 1.0/2.0 ns only. One of them, a write enable kept

@@ -338,6 +338,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - as ``signoff-clean-8``
+   * - ``chan-1``
+     - the channel mend: the tops of releases 1.2, 1.4 (with the ``ID`` register in its sources) and 1.6 laid out again, sign-off FAIL on the control mutants goal alone (18 of 20, two survivors in the flush that the released benches cannot show), which led to ``chan/bench.patch``
+     - +79.1, +114.4, +80.5
+     - 0
+     - +13.6, +11.2, +9.2
+     - -
+     - 0
+     - 492.5, 555.0, 519.5 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

@@ -16,6 +16,13 @@ Release 1.5 is release 1.4 with six candidates, on release 1.4's base tile, in a
 each library copy in one single-port memory (`fakeram7_256x32`) on `clk`, in release 1.4's outline and pins at
 98.9 mW; a library write takes wait states, and `ID` reads 0x444D0016.
 
+Releases 1.2, 1.4, 1.5 and 1.6 carry the channel mend (`chan/`): a fabric reset that cut a channel operation
+while the compute domain was still running it used to leave the channel between the clocks one reply behind for
+good, so that every later bus operation got the answer of the one before. Each of them was laid out again with
+the mend and signed off anew. Release 1.4 is now laid out with its `ID` register in its sources, because the
+mend needs synchronizer flops and its spare kit holds none. Releases 1.0, 1.1 and 1.3 were not rebuilt and
+carry the defect; release 1.4 replaces them.
+
 ![gokarna_dm, release 1.4, routed](doc/images/gokarna_dm_spare_eco.png)
 
 ## Targets and results
@@ -55,7 +62,7 @@ its tiles together. The first row names the run record of each column, and a not
 [^c3]: The ECO's own figures of [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst) (frozen check 10 of 10: ports, pins, pin order, outline, clock tree, placement and M8-M9 unchanged).
 [^c2]: From [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst).
 [^h5]: Release 1.5's and 1.6's `hclk` figures are the worst paths captured by `hclk`, the AHB-Lite outputs included, read from the routed top at each corner ([runs/dm6-1.rst](runs/dm6-1.rst), [runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)); read so, release 1.4's base gives +146.7, +529.6 ps and +40.6, +15.2 ps.
-[^ratios]: Also 49 with spread 0 in the 96 runs of the tops at other clock pairs (`make clock-ratios`, [runs/clock-ratios-1.rst](runs/clock-ratios-1.rst)).
+[^ratios]: Also 49 with spread 0 in the 96 runs of the tops at other clock pairs (`make clock-ratios`, [runs/clock-ratios-1.rst](runs/clock-ratios-1.rst)), and in 72 more of the grade's sources with the channel mend ([runs/chan-1.rst](runs/chan-1.rst)).
 
 Outline and pins are equal where the outline goals pass at both levels and the footprint checks (`make
 grade-footprint`, `lp-footprint`, `spare-footprint`, `spare-eco-footprint`, and `sp-footprint` against release 1.4) find every pin's layer, place and
