@@ -120,6 +120,8 @@ module link_reset_tb;
   logic [31:0] op_rdata;
 
   logic        req;
+  logic        flush;
+  logic        flushed;
   command_t    hold;
   logic        ack;
   logic        crst;
@@ -151,6 +153,10 @@ module link_reset_tb;
     .crst_now       (crst_now),
     .op_done        (op_done),
     .op_rdata       (op_rdata),
+`ifdef DM_FLUSH
+    .flush          (flush),
+    .flushed        (flushed),
+`endif
     .req            (req),
     .hold_op        (hold.op),
     .hold_copy      (hold.copy),
@@ -210,6 +216,10 @@ module link_reset_tb;
     .hold_half    (hold.half),
 `ifdef DM_SINGLE_PORT
     .hold_wdata   (hold.data),
+`endif
+`ifdef DM_FLUSH
+    .flush        (flush),
+    .flushed      (flushed),
 `endif
     .ack          (ack),
     .crst         (crst),

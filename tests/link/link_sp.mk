@@ -15,7 +15,7 @@ sp_link_log = $(2)/clk$${pair%/*}_hclk$${pair\#*/}.log
 sp_link_sweep = mkdir -p $(2) && printf "%s\n" $(call sp_link_files,$(1)) > $(2)/files.f && first=1 && running=0 && \
   for pair in $(3); do \
     run="timeout $(SP_LINK_SECONDS) $(call SIMULATE_CACHED,$(2)/cache) -f $(2)/files.f --top link_reset_tb --seed 1 \
-      -DDM_SINGLE_PORT +period_ns=$${pair%/*} +hclk_period_ns=$${pair\#*/}"; \
+      -DDM_SINGLE_PORT -DDM_FLUSH +period_ns=$${pair%/*} +hclk_period_ns=$${pair\#*/}"; \
     if [ $$first = 1 ]; then \
       $$run > $(sp_link_log) 2>&1; echo $$? > $(sp_link_log).status; first=0; \
     else \
