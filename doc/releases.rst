@@ -1054,6 +1054,11 @@ Open items and known weaknesses
   base's own instances) no longer applies to it. In the new layout the ``ID``
   bits are synthesized logic, so a later release number is a metal change of a
   few spares, not of one pin's wire per bit as in the ECO top.
+- Release 1.6 laid out again with the channel mend has 198 hold buffers on
+  ``clk`` flop D inputs against the plan's ceiling of 190 (297 of 400 in all),
+  so its project checks fail there (`runs/signoff-clean-9.rst
+  <../runs/signoff-clean-9.rst>`__). Its views, footprint check and release
+  bars were not run with the mend.
 - The mended releases keep their ``ID`` values (0x444D0014, 0x444D0615,
   0x444D0016), so software cannot tell a mended block from one built before
   the mend.

@@ -346,6 +346,14 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - 492.5, 555.0, 519.5 (own cells)
+   * - ``signoff-clean-9``
+     - clean ``make signoff`` of commit ba50bed with the mended tops recording: PASS all but ``gokarna_dm6`` (OPEN, mutants goal), record unchanged for releases 1.0, 1.1 and 1.3; stopped at release 1.6's hold buffers on ``clk`` flop D (198 against 190); no release bars
+     - +79.1, +114.4, +151.7, +80.5
+     - 0
+     - +13.6, +11.2, +5.3, +9.2
+     - -
+     - 0
+     - -
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

@@ -91,38 +91,38 @@ gokarna_dm6,bench_latency_cycles,49
 gokarna_dm6,bench_load_from_ns,221
 gokarna_dm6,bench_load_to_ns,3223
 gokarna_dm6,bench_throughput_pct,100
-gokarna_dm6,cell_area_um2,445.069
+gokarna_dm6,cell_area_um2,450.755
 gokarna_dm6,core_area_um2,46949.9
 gokarna_dm6,die_area_um2,47354.7
-gokarna_dm6,excepted_endpoints,548
+gokarna_dm6,excepted_endpoints,556
 gokarna_dm6,exceptions,23
-gokarna_dm6,hold_slack_ns,0.007141
+gokarna_dm6,hold_slack_ns,0.005286
 gokarna_dm6,latency_spread_cycles,0
 gokarna_dm6,max_delays_ns,11
 gokarna_dm6,period_ns,1
-gokarna_dm6,power_mw,75.1443
-gokarna_dm6,setup_slack_ns,0.108734
-gokarna_dm6,synth_cells,1782
-gokarna_dm6,timed_endpoints,4090
-gokarna_dm6,wire_length_um,73586.8
+gokarna_dm6,power_mw,75.0381
+gokarna_dm6,setup_slack_ns,0.151674
+gokarna_dm6,synth_cells,1760
+gokarna_dm6,timed_endpoints,4114
+gokarna_dm6,wire_length_um,73620
 gokarna_dm_1200,bench_latency_cycles,49
 gokarna_dm_1200,bench_load_from_ns,210
 gokarna_dm_1200,bench_load_to_ns,2714
 gokarna_dm_1200,bench_throughput_pct,100
-gokarna_dm_1200,cell_area_um2,475.964
+gokarna_dm_1200,cell_area_um2,492.454
 gokarna_dm_1200,core_area_um2,62212
 gokarna_dm_1200,die_area_um2,62748.4
-gokarna_dm_1200,excepted_endpoints,562
+gokarna_dm_1200,excepted_endpoints,570
 gokarna_dm_1200,exceptions,23
-gokarna_dm_1200,hold_slack_ns,0.012364
+gokarna_dm_1200,hold_slack_ns,0.013612
 gokarna_dm_1200,latency_spread_cycles,0
 gokarna_dm_1200,max_delays_ns,10.833
 gokarna_dm_1200,period_ns,0.833
-gokarna_dm_1200,power_mw,143.466
-gokarna_dm_1200,setup_slack_ns,0.068274
-gokarna_dm_1200,synth_cells,1885
-gokarna_dm_1200,timed_endpoints,4458
-gokarna_dm_1200,wire_length_um,98412
+gokarna_dm_1200,power_mw,143.53
+gokarna_dm_1200,setup_slack_ns,0.079124
+gokarna_dm_1200,synth_cells,1875
+gokarna_dm_1200,timed_endpoints,4482
+gokarna_dm_1200,wire_length_um,98623.1
 gokarna_dm_lp,bench_latency_cycles,49
 gokarna_dm_lp,bench_load_from_ns,221
 gokarna_dm_lp,bench_load_to_ns,3223
@@ -145,38 +145,38 @@ gokarna_dm_sp,bench_latency_cycles,49
 gokarna_dm_sp,bench_load_from_ns,479
 gokarna_dm_sp,bench_load_to_ns,3481
 gokarna_dm_sp,bench_throughput_pct,100
-gokarna_dm_sp,cell_area_um2,516.365
+gokarna_dm_sp,cell_area_um2,519.544
 gokarna_dm_sp,core_area_um2,62212
 gokarna_dm_sp,die_area_um2,62748.4
-gokarna_dm_sp,excepted_endpoints,596
+gokarna_dm_sp,excepted_endpoints,604
 gokarna_dm_sp,exceptions,23
-gokarna_dm_sp,hold_slack_ns,0.008639
+gokarna_dm_sp,hold_slack_ns,0.009153
 gokarna_dm_sp,latency_spread_cycles,0
 gokarna_dm_sp,max_delays_ns,11
 gokarna_dm_sp,period_ns,1
-gokarna_dm_sp,power_mw,98.9427
-gokarna_dm_sp,setup_slack_ns,0.087264
-gokarna_dm_sp,synth_cells,1981
-gokarna_dm_sp,timed_endpoints,4322
-gokarna_dm_sp,wire_length_um,95706.4
+gokarna_dm_sp,power_mw,98.8884
+gokarna_dm_sp,setup_slack_ns,0.080493
+gokarna_dm_sp,synth_cells,1998
+gokarna_dm_sp,timed_endpoints,4346
+gokarna_dm_sp,wire_length_um,95203.9
 gokarna_dm_spare,bench_latency_cycles,49
 gokarna_dm_spare,bench_load_from_ns,221
 gokarna_dm_spare,bench_load_to_ns,3223
 gokarna_dm_spare,bench_throughput_pct,100
-gokarna_dm_spare,cell_area_um2,583.958
+gokarna_dm_spare,cell_area_um2,555.031
 gokarna_dm_spare,core_area_um2,62212
 gokarna_dm_spare,die_area_um2,62748.4
-gokarna_dm_spare,excepted_endpoints,562
+gokarna_dm_spare,excepted_endpoints,570
 gokarna_dm_spare,exceptions,23
-gokarna_dm_spare,hold_slack_ns,0.012214
+gokarna_dm_spare,hold_slack_ns,0.011173
 gokarna_dm_spare,latency_spread_cycles,0
 gokarna_dm_spare,max_delays_ns,11
 gokarna_dm_spare,period_ns,1
-gokarna_dm_spare,power_mw,99.1632
-gokarna_dm_spare,setup_slack_ns,0.071985
-gokarna_dm_spare,synth_cells,1856
-gokarna_dm_spare,timed_endpoints,4466
-gokarna_dm_spare,wire_length_um,100752
+gokarna_dm_spare,power_mw,99.0095
+gokarna_dm_spare,setup_slack_ns,0.114422
+gokarna_dm_spare,synth_cells,1870
+gokarna_dm_spare,timed_endpoints,4490
+gokarna_dm_spare,wire_length_um,102555
 gokarna_dm_spare-eco,bench_latency_cycles,49
 gokarna_dm_spare-eco,bench_load_from_ns,221
 gokarna_dm_spare-eco,bench_load_to_ns,3223

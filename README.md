@@ -28,8 +28,9 @@ carry the defect; release 1.4 replaces them.
 ## Targets and results
 
 Each row is a target of [doc/plan.rst](doc/plan.rst) with its limit and the figure measured in each release.
-Slacks are the worst at SS for setup and at FF for hold. The 1.4 column gives the base of release 1.4 and,
-where it differs, the ECO top. Tile and top figures are those of sign-off at each level, where the top times
+Slacks are the worst at SS for setup and at FF for hold. Columns 1.2, 1.4, 1.5 and 1.6 give those releases as
+built before the channel mend, and the table after this one gives their figures with it. The 1.4 column gives the
+base of release 1.4 and, where it differs, the ECO top. Tile and top figures are those of sign-off at each level, where the top times
 the tiles by their Liberty views. Flat figures come from `checks/flat_timing.tcl`, which times the top and all
 its tiles together. The first row names the run record of each column, and a note names any other run.
 
@@ -64,6 +65,24 @@ its tiles together. The first row names the run record of each column, and a not
 [^h5]: Release 1.5's and 1.6's `hclk` figures are the worst paths captured by `hclk`, the AHB-Lite outputs included, read from the routed top at each corner ([runs/dm6-1.rst](runs/dm6-1.rst), [runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)); read so, release 1.4's base gives +146.7, +529.6 ps and +40.6, +15.2 ps.
 [^ratios]: Also 49 with spread 0 in the 96 runs of the tops at other clock pairs (`make clock-ratios`, [runs/clock-ratios-1.rst](runs/clock-ratios-1.rst)), and in 72 more of the grade's sources with the channel mend ([runs/chan-1.rst](runs/chan-1.rst)).
 
+### With the channel mend
+
+The mended tops have the outline, pins, tiles, clocks and latency of the releases above. Top setup and hold,
+power, cells and mutants are sign-off's; the `hclk` rows are the layout tool's final reports (path group
+`hclk`, outputs not included). All come from the clean run of commit ba50bed ([runs/signoff-clean-9.rst](runs/signoff-clean-9.rst)), whose
+figures of releases 1.2, 1.4 and 1.6 equal those of [runs/chan-1.rst](runs/chan-1.rst).
+
+| figure | 1.2 | 1.4 | 1.5 | 1.6 |
+|---|---|---|---|---|
+| `clk` setup at SS, top | +79.1 ps | +114.4 ps | +151.7 ps | +80.5 ps |
+| `clk` hold at FF, top | +13.6 ps | +11.2 ps | +5.3 ps | +9.2 ps |
+| `hclk` setup at SS, FF | +365.3, +630.2 ps | +244.6, +544.1 ps | +351.4, +632.2 ps | +411.6, +657.7 ps |
+| `hclk` hold at SS, FF | +40.3, +15.2 ps | +35.4, +11.1 ps | +31.2, +8.7 ps | +30.4, +9.8 ps |
+| full-load power at TT | 143.530 mW | 99.010 mW (at most 107.0) | 75.038 mW (at most 80.2) | 98.888 mW (at most 107.0) |
+| cells synthesized, placed at the top | 1,875, 3,618 | 1,870, 4,226 | 1,760, 3,257 | 1,998, 3,728 |
+| mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30 (open), 20 of 20 | 29 of 30, 20 of 20 |
+| coverage, latency, throughput | 100%, 49, 100% | 100%, 49, 100% | 100%, 49, 100% | 100%, 49, 100% |
+
 Outline and pins are equal where the outline goals pass at both levels and the footprint checks (`make
 grade-footprint`, `lp-footprint`, `spare-footprint`, `spare-eco-footprint`, and `sp-footprint` against release 1.4) find every pin's layer, place and
 size equal to release 1.0's. Every chain has its lockups on the launching clock. The other figures of each
@@ -71,38 +90,40 @@ release, with their runs, are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-Releases 1.0 to 1.4 and 1.6 are closed. `SIGNOFF PASS` was given to `dm_tile` and `gokarna_dm` (release 1.0),
-`gokarna_dm-eco` (1.1), `dm_tile_1200` and `gokarna_dm_1200` (1.2), `dm_tile_lp` and `gokarna_dm_lp` (1.3),
-`dm_tile_spare` and `gokarna_dm_spare` (the base of 1.4), `gokarna_dm_spare-eco` (1.4) and `gokarna_dm_sp`
-(1.6) in one clean `make signoff` run of commit c48126c ([runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)),
-with every recorded figure of releases 1.0 to 1.5 unchanged. On that build `gokarna_dm_sp` and seven others
-passed the release bars, and three (`gokarna_dm-eco`, `gokarna_dm_spare-eco`, `gokarna_dm_lp`) did not finish
-in the session's time ([runs/release-8.rst](runs/release-8.rst)); all ten of 1.0 to 1.4 passed them on the
-seventh clean build ([runs/release-7.rst](runs/release-7.rst)). The figures of columns 1.0 to 1.4 come from the clean run of commit
-d7286e3 ([runs/signoff-clean-6.rst](runs/signoff-clean-6.rst)), and those of column 1.6 from the run of
-c48126c. Every project script passed in it on all eight tops. signoff/pending holds one row, release 1.5's
-mutants goal, and there is no tb/pending. The RTL of release 1.0 (commit 9679074 for the top, 70a8d67 for the
-tile), the benches, `eco/rtl.patch` and `eco/bench.patch` are frozen. Later releases change the RTL only by
-`eco/rtl.patch` (1.1, 1.2), then `lp/rtl.patch` (1.3, the base of 1.4), then `id/rtl.patch` (1.4), then
-`dm6/rtl.patch` (1.5) or `sp/rtl.patch` (1.6).
+Releases 1.2, 1.4 and 1.6 carry the channel mend and are signed off again; the mend is not closed (below). In one clean `make signoff` run of
+commit ba50bed ([runs/signoff-clean-9.rst](runs/signoff-clean-9.rst)) `SIGNOFF PASS` was given to `dm_tile` and
+`gokarna_dm` (release 1.0), `gokarna_dm-eco` (1.1), `dm_tile_1200` and `gokarna_dm_1200` (1.2), `dm_tile_lp` and
+`gokarna_dm_lp` (1.3), `dm_tile_spare` and `gokarna_dm_spare` (1.4) and `gokarna_dm_sp` (1.6). The figures of
+releases 1.0, 1.1 and 1.3 and of the tiles came out as recorded, and those of the mended tops were recorded
+anew. The release bars were not run on this build, and release 1.6's project checks stopped at its hold buffers by group: the `clk` flop D group took 198 buffers against the plan's ceiling of 190, a listed miss, so its views, footprint check and the leakage check after the streams did not run. The figures of the targets table come from the clean runs that it names, and those of the mended tops from
+the run of ba50bed. signoff/pending holds one row, release 1.5's mutants goal, and there is no tb/pending.
 
-Release 1.5 (`gokarna_dm6`, six candidates) is open on one item. In the clean runs of commits 3bf8697
-([runs/signoff-clean-7.rst](runs/signoff-clean-7.rst)), from which its column comes, and c48126c, it gave
-`SIGNOFF OPEN`: every check passed but its mutants goal, 27 of 30 against 28 of 30, listed in
-`signoff/pending`. The third survivor changes a staging copy that the feeder always overwrites before a
-commit, so no output of the top can show it, and the top's bench may change only its candidate count, scan
-width and `ID` value. It therefore fails the release bars. Its die and power goals are met (47,354.7 um2,
-75.144 mW of at most 80.2 mW). The open items and known weaknesses are listed in
-[doc/releases.rst](doc/releases.rst#open-items-and-known-weaknesses).
+Releases 1.0, 1.1 and 1.3 carry the channel defect and were not rebuilt; release 1.4 replaces them. Release
+1.4's metal-only ECO (`gokarna_dm_spare-eco`, `flow/spare/metal_eco.tcl`, `id/eco.patch.tsv`) left the build
+and CI, because release 1.4 is now laid out with its `ID` register in its sources; its scripts stay in the tree
+and run at commit ea5677c. The RTL of release 1.0 (commit 9679074 for the top, 70a8d67 for the tile), the
+benches, `eco/rtl.patch` and `eco/bench.patch` are frozen. Later releases change the RTL only by `eco/rtl.patch`
+(1.1, 1.2), then `lp/rtl.patch` (1.3), then `id/rtl.patch` (1.4), then `dm6/rtl.patch` (1.5) or `sp/rtl.patch`
+(1.6), and the mended ones by `chan/rtl.patch` (1.2, 1.4, 1.5) or `chan/sp.patch` (1.6) with
+`chan/bench.patch` on their benches.
+
+Release 1.5 (`gokarna_dm6`, six candidates) is open on one item. In the clean run of ba50bed it gave
+`SIGNOFF OPEN`: every check passed but its mutants goal, 27 of 30 against 28 of 30, listed in `signoff/pending`.
+The third survivor changes a staging copy that the feeder always overwrites before a commit, so no output of
+the top can show it, and the release's own bench patch may change only its candidate count, scan width and
+`ID` value. It therefore fails the release bars. Its die and power goals are met (47,354.7 um2, 75.038 mW of at most 80.2 mW). The open items and
+known weaknesses are listed in [doc/releases.rst](doc/releases.rst#open-items-and-known-weaknesses).
 
 ## Testing
 
 `make ci` is the test command. It runs the model test, the function checks of every configuration, the
 clock-ratio benches and link sweeps with their faulty copies (release 1.6's with library writes), the
-six-candidate selection test, both levels of releases 1.0, 1.2 and 1.3 and of the base of 1.4 and the tops of
-1.5 and 1.6 placed with their early sign-off, and the project's check scripts with their bad cases (52 of 52 steps
-passed in 49 min 42 s on 4 threads in a trial of commit c48126c beside three sign-off streams; the function
-checks cost the time, [runs/signoff-clean-8.rst](runs/signoff-clean-8.rst)).
+six-candidate selection test, the fabric-reset sweep of the mended channel and the runs before the mend that
+must fail, both levels of releases 1.0, 1.2, 1.3 and 1.4 and the tops of 1.5 and 1.6 placed with their early
+sign-off, and the project's check scripts with their bad cases (52 steps). A trial of commit 0008c4e passed 51
+of 52 beside the clean run and failed `sp-link-sweep`, whose bench did not yet connect the flush; commit 357dfe9
+mended that, and the sweep and its faults then passed alone in 27 s. No trial of the final commit finished
+([runs/signoff-clean-9.rst](runs/signoff-clean-9.rst)).
 It needs the machine's sign-off command (`signoff`), the team's synthesis, layout, simulation
 and equivalence tools (their versions and steps are in [tools/README.rst](tools/README.rst)), OpenROAD,
 KLayout, Verilator, the Z3 solver (for the ECO's cut points), and Python 3 with NumPy and pytest. The PDK is
@@ -122,6 +143,7 @@ ASAP7 as the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`). Re
 | 1.4 (ID register on spare cells) | d7286e3 | [signoff-clean-6](runs/signoff-clean-6.rst), from a clean checkout of d7286e3, all ten configurations | [release-6](runs/release-6.rst), the release bars of all ten on that build | `SIGNOFF PASS` for the seven above and `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_spare-eco`, all also under `--release`, record unchanged for 1.0 to 1.3 |
 | 1.5 (six candidates) | 3bf8697 | [signoff-clean-7](runs/signoff-clean-7.rst), from a clean checkout of 3bf8697, all eleven configurations | [release-7](runs/release-7.rst), the release bars of all eleven on that build | `SIGNOFF PASS` for the ten above, all also under `--release`, record unchanged for 1.0 to 1.4; `SIGNOFF OPEN gokarna_dm6` (mutants goal), which fails the release bars |
 | 1.6 (single-port memories) | c48126c | [signoff-clean-8](runs/signoff-clean-8.rst), from a clean checkout of c48126c, all twelve configurations | [release-8](runs/release-8.rst), the release bars on that build: 8 passed, 3 (the two ECO tops and 1.3's top) not finished, `gokarna_dm6` stopped | `SIGNOFF PASS` for the ten of 1.0 to 1.4 and `gokarna_dm_sp`, record unchanged for 1.0 to 1.5; `gokarna_dm_sp` also under `--release`; `SIGNOFF OPEN gokarna_dm6` |
+| 1.2, 1.4, 1.5 and 1.6 with the channel mend | - | [signoff-clean-9](runs/signoff-clean-9.rst), from a clean checkout of ba50bed; stopped at release 1.6's hold-buffer check | not run | `SIGNOFF PASS` for all eleven but `gokarna_dm6`, record unchanged for 1.0, 1.1, 1.3 and the tiles and renewed for the mended tops; `SIGNOFF OPEN gokarna_dm6`; release 1.6's `clk` flop D hold buffers 198 against the ceiling of 190 |
 
 Each release is named by its commit on main ([doc/releases.rst](doc/releases.rst#release-commits)).
 
