@@ -66,8 +66,13 @@ $(SPM)/cts.odb: flow/top/cts.tcl $(SPM)/stitch.odb $(SPM_SESSION) $(SP_VIEWS)/dm
 	$(call logged,$(spm_env) $(spm_cts_env) $(LAYOUT) $<,$(SPM)/cts.log)
 $(SPM)/route.odb: flow/top/route.tcl $(SPM)/cts.odb $(SPM_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
 	$(call logged,$(spm_env) $(LAYOUT) $<,$(SPM)/route.log)
-$(SPM)/eco.odb: flow/top/eco.tcl $(SPM)/route.odb $(SPM_SESSION) $(SP_VIEWS)/dm_tile_FF.lib
-	$(call logged,$(spm_env) $(spm_hold_env) PORT_HOLD_MARGIN=$(SP_PORT_HOLD_MARGIN) REPAIR_SLEW_AFTER_HOLD=1 $(LAYOUT) $<,$(SPM)/eco.log)
+# No extra margin on the index inputs' hold: in this top the flat check reads those paths better than the
+# top's own session does (in_index[21] at FF: +36.5 ps flat, +30.3 ps here, on the layout of commit ba50bed),
+# and release 1.4's 20 ps gave each of the 24 index bits one hold buffer more than the flat check needs
+# (runs/sp-3.rst). This file is a prerequisite so that a new margin redoes the stage.
+SPM_PORT_HOLD_MARGIN := 0
+$(SPM)/eco.odb: flow/top/eco.tcl $(SPM)/route.odb $(SPM_SESSION) $(SP_VIEWS)/dm_tile_FF.lib sp/top.mk
+	$(call logged,$(spm_env) $(spm_hold_env) PORT_HOLD_MARGIN=$(SPM_PORT_HOLD_MARGIN) REPAIR_SLEW_AFTER_HOLD=1 $(LAYOUT) $<,$(SPM)/eco.log)
 $(SPM)/final.odb: flow/top/finish.tcl $(SPM)/eco.odb $(SP_TILE)/final.gds $(SPM_SESSION)
 	$(call logged,$(spm_env) KIT_VTS="$(SP_TOP_FILL_VTS)" TILE_GDS=$(SP_TILE)/final.gds $(LAYOUT) $<,$(SPM)/finish.log)
 $(SPM)/route.spef: $(SPM)/route.odb ;
