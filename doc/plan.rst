@@ -1318,9 +1318,11 @@ that the budget counts from at FF, so each bit takes up to two buffers. The
 ``hclk`` D ceiling holds those 64 and release 1.4's 19 less the margin that the
 memory group no longer needs. The plan's first table put 40 on the memory
 inputs and 30 on ``hclk`` D, and the second attempt found 0 and 53 (see
-``runs/sp-1.rst``). The index inputs keep their 20 ps margin for the flat
-check, as in releases 1.4 and 1.5 (122 to 157 buffers), and SI pins between
-chain neighbours on different branches took 38 to 112. The memory inputs and
+``runs/sp-1.rst``). The index inputs' hold is repaired with no more margin
+than the other ends: on this top the flat check reads those paths better than
+the top's own session (``runs/sp-3.rst``). Releases 1.4 and 1.5 keep the
+20 ps set from release 1.4's flat reading, 21 ps worse (``runs/spare-1.rst``). SI pins between chain neighbours on
+different branches took 38 to 112 in releases 1.4 and 1.5. The memory inputs and
 the tiles' outputs, which took 992 of release 1.4's buffers, are expected near
 zero, so the total is expected near 300.
 
