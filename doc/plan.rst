@@ -921,16 +921,16 @@ still ``dm_tile``, hands its views to the top in ``views/lp``.
 Starting point. ``checks/power_breakdown.py`` groups sign-off's
 ``power/instances.tsv`` of release 1.1 by kind of cell, flavour and drive.
 
-==========================  =======  =========  ===================================
-tile, release 1.1           cells    mW         share of 13.18 mW
-==========================  =======  =========  ===================================
-scan flops (SDFHx1, LVT)    4,139    6.34       48.1%
-logic                       15,786   3.19       24.2%
-clock-tree buffers (BUFx12) 262      2.67       20.2%
-clock gates                 49       0.47       3.6%
-hold buffers                1,187    0.26       2.0%
-setup repair buffers        530      0.21       1.6%
-==========================  =======  =========  ===================================
+===========================  =======  =========  ===================================
+tile, release 1.1            cells    mW         share of 13.18 mW
+===========================  =======  =========  ===================================
+scan flops (SDFHx1, LVT)     4,139    6.34       48.1%
+logic                        15,786   3.19       24.2%
+clock-tree buffers (BUFx12)  262      2.67       20.2%
+clock gates                  49       0.47       3.6%
+hold buffers                 1,187    0.26       2.0%
+setup repair buffers         530      0.21       1.6%
+===========================  =======  =========  ===================================
 
 A flop whose data never changes (``reset_n``) draws 1.25 uW, and the pipeline's
 flops 1.58 uW on average, so four fifths of the flops' power is their clock pin,

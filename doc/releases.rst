@@ -670,7 +670,9 @@ configuration takes the patches after its own chain.
      - top laid out again with the mend
    * - 1.6
      - ``gokarna_dm_sp``
-     - top laid out again with the mend
+     - top laid out again with the mend; its route ECO without release 1.4's
+       extra hold margin on the index inputs (`runs/sp-3.rst
+       <../runs/sp-3.rst>`__)
 
 The spare kit holds no flop, so the mend could not be made as a metal-only ECO
 on release 1.4's routed top. Its ECO (``flow/spare/metal_eco.tcl``,
@@ -681,7 +683,9 @@ and CI. The tiles are unchanged. The crossing constraints take every
 the designs before the mend, and release 1.0's routed DEF and SPEF came out
 byte-equal to those of `runs/signoff-clean-8.rst <../runs/signoff-clean-8.rst>`__.
 The first layouts and the mutants that led to the bench patch are in
-`runs/chan-1.rst <../runs/chan-1.rst>`__.
+`runs/chan-1.rst <../runs/chan-1.rst>`__, release 1.6's hold buffers in
+`runs/sp-3.rst <../runs/sp-3.rst>`__, and the release bars of the mended tops
+in `runs/release-9.rst <../runs/release-9.rst>`__.
 
 Release commits
 ---------------
@@ -716,8 +720,14 @@ is not signed off (its mutants goal is open). Release 1.6 is commit c48126c,
 whose sources the eighth clean run built on a new machine; the builds of the
 seventh were gone, so the routed files of releases 1.0 to 1.4 were compared by
 their recorded figures and layout pictures, and release 1.5's DEF and SPEF by
-the digests that the seventh run's record gives. The commits after c48126c
-change documents and run records only.
+the digests that the seventh run's record gives. The channel mend (`Channel
+mend`_) changed the sources of releases 1.2, 1.4, 1.5 and 1.6 from commit
+11146ba. The mended releases are commit 0156067: the ninth clean run built
+ba50bed, whose layouts of releases 1.0, 1.1 and 1.3 and of the tiles have DEF
+and SPEF equal byte for byte to those of the eighth, and 0156067 changed only
+release 1.6's route ECO (`runs/sp-3.rst <../runs/sp-3.rst>`__, `runs/release-9.rst
+<../runs/release-9.rst>`__). The commits after 0156067 change documents and run
+records only.
 
 Hand-off views
 --------------
@@ -1054,11 +1064,11 @@ Open items and known weaknesses
   base's own instances) no longer applies to it. In the new layout the ``ID``
   bits are synthesized logic, so a later release number is a metal change of a
   few spares, not of one pin's wire per bit as in the ECO top.
-- Release 1.6 laid out again with the channel mend has 198 hold buffers on
-  ``clk`` flop D inputs against the plan's ceiling of 190 (297 of 400 in all),
-  so its project checks fail there (`runs/signoff-clean-9.rst
-  <../runs/signoff-clean-9.rst>`__). Its views, footprint check and release
-  bars were not run with the mend.
+- Release 1.6's route ECO repairs the index inputs' hold with no margin beyond
+  the other ends, since on its layout the flat check reads those paths 6 ps
+  better than the top's own session (`runs/sp-3.rst <../runs/sp-3.rst>`__).
+  That reading is of one layout: a new layout of release 1.6 needs ``make
+  sp-checks`` (flat timing and hold groups) before its margin can stand.
 - The mended releases keep their ``ID`` values (0x444D0014, 0x444D0615,
   0x444D0016), so software cannot tell a mended block from one built before
   the mend.

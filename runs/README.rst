@@ -354,6 +354,22 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - -
      - 0
      - -
+   * - ``sp-3``
+     - release 1.6's route ECO again without release 1.4's 20 ps hold margin on the index inputs: ``clk`` flop D hold buffers 198 to 172 (ceiling 190), 269 of 400 in all; ``make sp-checks``, ``sp-views``, ``sp-footprint`` pass
+     - +94.8 (layout tool)
+     - 0
+     - +9.7 (layout tool)
+     - -
+     - 0
+     - 52,395 (layout tool, whole top)
+   * - ``release-9``
+     - release bars on the clean-9 build at 0156067: PASS ``dm_tile_1200``, ``gokarna_dm_1200``, ``dm_tile_spare``, ``gokarna_dm_spare``, ``gokarna_dm_sp``, record unchanged; ``gokarna_dm6`` not finished; hand-offs of releases 1.2, 1.4 and 1.6; CI trial of 602496a 52 of 52
+     - +79.1, +114.4, +80.5
+     - 0
+     - +13.6, +11.2, +9.2
+     - -
+     - 0
+     - 492.5, 555.0, 516.9 (own cells)
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level that was made with
 ``--record``; the command's ``record`` check compares later runs with it.

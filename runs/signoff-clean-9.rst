@@ -57,3 +57,6 @@ Misses and what did not run
   ``gokarna_dm_1200`` were started on the working build and stopped unfinished to free memory.
 - ``sp-footprint``, ``lp-leakage`` and release 1.6's views did not run, and neither did ``make handoff``.
 - The routed files and layout pictures were not compared with ``runs/signoff-clean-8.sha256`` for lack of time.
+
+Release 1.6's hold-buffer miss is mended in ``runs/sp-3.rst``, and the release bars of the mended tops ran on
+this build in ``runs/release-9.rst``, whose ``runs/signoff-clean-9.sha256`` gives this build's routed digests.

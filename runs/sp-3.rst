@@ -1,5 +1,5 @@
 Release 1.6 with the channel mend, hold buffers of the index inputs
-=================================================================
+===================================================================
 
 Release 1.6 (``gokarna_dm_sp``), laid out again with the channel mend, passed sign-off in the clean run of
 commit ba50bed (``runs/signoff-clean-9.rst``), but its ``clk`` flop D group took 198 hold buffers against the

@@ -23,7 +23,7 @@ the mend and signed off anew. Release 1.4 is now laid out with its `ID` register
 mend needs synchronizer flops and its spare kit holds none. Releases 1.0, 1.1 and 1.3 were not rebuilt and
 carry the defect; release 1.4 replaces them.
 
-![gokarna_dm, release 1.4, routed](doc/images/gokarna_dm_spare_eco.png)
+![gokarna_dm, release 1.4 with the channel mend, routed (commit ba50bed, runs/signoff-clean-9.rst)](doc/images/gokarna_dm_spare.png)
 
 ## Targets and results
 
@@ -70,7 +70,9 @@ its tiles together. The first row names the run record of each column, and a not
 The mended tops have the outline, pins, tiles, clocks and latency of the releases above. Top setup and hold,
 power, cells and mutants are sign-off's; the `hclk` rows are the layout tool's final reports (path group
 `hclk`, outputs not included). All come from the clean run of commit ba50bed ([runs/signoff-clean-9.rst](runs/signoff-clean-9.rst)), whose
-figures of releases 1.2, 1.4 and 1.6 equal those of [runs/chan-1.rst](runs/chan-1.rst).
+figures of releases 1.2 and 1.4 equal those of [runs/chan-1.rst](runs/chan-1.rst), but release 1.6's top
+figures, which come from its release run on the layout of commit 0156067 ([runs/release-9.rst](runs/release-9.rst)).
+Its `hclk` figures are unchanged by that layout.
 
 | figure | 1.2 | 1.4 | 1.5 | 1.6 |
 |---|---|---|---|---|
@@ -78,8 +80,8 @@ figures of releases 1.2, 1.4 and 1.6 equal those of [runs/chan-1.rst](runs/chan-
 | `clk` hold at FF, top | +13.6 ps | +11.2 ps | +5.3 ps | +9.2 ps |
 | `hclk` setup at SS, FF | +365.3, +630.2 ps | +244.6, +544.1 ps | +351.4, +632.2 ps | +411.6, +657.7 ps |
 | `hclk` hold at SS, FF | +40.3, +15.2 ps | +35.4, +11.1 ps | +31.2, +8.7 ps | +30.4, +9.8 ps |
-| full-load power at TT | 143.530 mW | 99.010 mW (at most 107.0) | 75.038 mW (at most 80.2) | 98.888 mW (at most 107.0) |
-| cells synthesized, placed at the top | 1,875, 3,618 | 1,870, 4,226 | 1,760, 3,257 | 1,998, 3,728 |
+| full-load power at TT | 143.530 mW | 99.010 mW (at most 107.0) | 75.038 mW (at most 80.2) | 98.877 mW (at most 107.0) |
+| cells synthesized, placed at the top | 1,875, 3,618 | 1,870, 4,226 | 1,760, 3,257 | 1,998, 3,700 |
 | mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30 (open), 20 of 20 | 29 of 30, 20 of 20 |
 | coverage, latency, throughput | 100%, 49, 100% | 100%, 49, 100% | 100%, 49, 100% | 100%, 49, 100% |
 
@@ -90,13 +92,23 @@ release, with their runs, are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-Releases 1.2, 1.4 and 1.6 carry the channel mend and are signed off again; the mend is not closed (below). In one clean `make signoff` run of
+Releases 1.2, 1.4, 1.5 and 1.6 carry the channel mend; 1.2, 1.4 and 1.6 are signed off again, and 1.5 stays open on its mutants goal (below). In one clean `make signoff` run of
 commit ba50bed ([runs/signoff-clean-9.rst](runs/signoff-clean-9.rst)) `SIGNOFF PASS` was given to `dm_tile` and
 `gokarna_dm` (release 1.0), `gokarna_dm-eco` (1.1), `dm_tile_1200` and `gokarna_dm_1200` (1.2), `dm_tile_lp` and
 `gokarna_dm_lp` (1.3), `dm_tile_spare` and `gokarna_dm_spare` (1.4) and `gokarna_dm_sp` (1.6). The figures of
 releases 1.0, 1.1 and 1.3 and of the tiles came out as recorded, and those of the mended tops were recorded
-anew. The release bars were not run on this build, and release 1.6's project checks stopped at its hold buffers by group: the `clk` flop D group took 198 buffers against the plan's ceiling of 190, a listed miss, so its views, footprint check and the leakage check after the streams did not run. The figures of the targets table come from the clean runs that it names, and those of the mended tops from
-the run of ba50bed. signoff/pending holds one row, release 1.5's mutants goal, and there is no tb/pending.
+anew. In that run release 1.6's `clk` flop D group took 198 hold buffers against the plan's ceiling of 190. Its route
+ECO had taken over release 1.4's extra hold margin on the index inputs, which its own flat check does not need;
+without it the group takes 172 and `make sp-checks`, `sp-views` and `sp-footprint` pass
+([runs/sp-3.rst](runs/sp-3.rst), commit 0156067, only that top's ECO and later stages redone). On that build
+the release bars passed for `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_spare`, `gokarna_dm_spare` and
+`gokarna_dm_sp` ([runs/release-9.rst](runs/release-9.rst)), and the hand-offs of releases 1.2, 1.4 and 1.6 were
+written; `make lp-leakage` ran there too. A forced remake on that build had written the GDS of those tiles and
+tops again from unchanged databases (their DEF and SPEF byte-equal, listed in
+[runs/signoff-clean-9.sha256](runs/signoff-clean-9.sha256)), so the tiles were signed off again, under
+`--release`, before their tops. The figures of the targets table come from the clean runs that it names, and those of the mended tops
+from the run of ba50bed, with release 1.6's from its release run. signoff/pending holds one row, release 1.5's
+mutants goal, and there is no tb/pending.
 
 Releases 1.0, 1.1 and 1.3 carry the channel defect and were not rebuilt; release 1.4 replaces them. Release
 1.4's metal-only ECO (`gokarna_dm_spare-eco`, `flow/spare/metal_eco.tcl`, `id/eco.patch.tsv`) left the build
@@ -120,10 +132,9 @@ known weaknesses are listed in [doc/releases.rst](doc/releases.rst#open-items-an
 clock-ratio benches and link sweeps with their faulty copies (release 1.6's with library writes), the
 six-candidate selection test, the fabric-reset sweep of the mended channel and the runs before the mend that
 must fail, both levels of releases 1.0, 1.2, 1.3 and 1.4 and the tops of 1.5 and 1.6 placed with their early
-sign-off, and the project's check scripts with their bad cases (52 steps). A trial of commit 0008c4e passed 51
-of 52 beside the clean run and failed `sp-link-sweep`, whose bench did not yet connect the flush; commit 357dfe9
-mended that, and the sweep and its faults then passed alone in 27 s. No trial of the final commit finished
-([runs/signoff-clean-9.rst](runs/signoff-clean-9.rst)).
+sign-off, and the project's check scripts with their bad cases (52 steps). A trial of commit 602496a
+(`HOME= .ci/run` from a fresh clone, beside four sign-offs) passed all 52 in 29 min 36 s
+([runs/release-9.rst](runs/release-9.rst)); the commits after it change documents only.
 It needs the machine's sign-off command (`signoff`), the team's synthesis, layout, simulation
 and equivalence tools (their versions and steps are in [tools/README.rst](tools/README.rst)), OpenROAD,
 KLayout, Verilator, the Z3 solver (for the ECO's cut points), and Python 3 with NumPy and pytest. The PDK is
@@ -143,7 +154,7 @@ ASAP7 as the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`). Re
 | 1.4 (ID register on spare cells) | d7286e3 | [signoff-clean-6](runs/signoff-clean-6.rst), from a clean checkout of d7286e3, all ten configurations | [release-6](runs/release-6.rst), the release bars of all ten on that build | `SIGNOFF PASS` for the seven above and `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_spare-eco`, all also under `--release`, record unchanged for 1.0 to 1.3 |
 | 1.5 (six candidates) | 3bf8697 | [signoff-clean-7](runs/signoff-clean-7.rst), from a clean checkout of 3bf8697, all eleven configurations | [release-7](runs/release-7.rst), the release bars of all eleven on that build | `SIGNOFF PASS` for the ten above, all also under `--release`, record unchanged for 1.0 to 1.4; `SIGNOFF OPEN gokarna_dm6` (mutants goal), which fails the release bars |
 | 1.6 (single-port memories) | c48126c | [signoff-clean-8](runs/signoff-clean-8.rst), from a clean checkout of c48126c, all twelve configurations | [release-8](runs/release-8.rst), the release bars on that build: 8 passed, 3 (the two ECO tops and 1.3's top) not finished, `gokarna_dm6` stopped | `SIGNOFF PASS` for the ten of 1.0 to 1.4 and `gokarna_dm_sp`, record unchanged for 1.0 to 1.5; `gokarna_dm_sp` also under `--release`; `SIGNOFF OPEN gokarna_dm6` |
-| 1.2, 1.4, 1.5 and 1.6 with the channel mend | - | [signoff-clean-9](runs/signoff-clean-9.rst), from a clean checkout of ba50bed; stopped at release 1.6's hold-buffer check | not run | `SIGNOFF PASS` for all eleven but `gokarna_dm6`, record unchanged for 1.0, 1.1, 1.3 and the tiles and renewed for the mended tops; `SIGNOFF OPEN gokarna_dm6`; release 1.6's `clk` flop D hold buffers 198 against the ceiling of 190 |
+| 1.2, 1.4, 1.5 and 1.6 with the channel mend | 0156067 | [signoff-clean-9](runs/signoff-clean-9.rst), from a clean checkout of ba50bed; stopped at release 1.6's hold-buffer check, which [sp-3](runs/sp-3.rst) mends at 0156067 | [release-9](runs/release-9.rst), the release bars of the mended tops and their tiles on that build, release 1.6 with the layout of sp-3 | `SIGNOFF PASS` for all eleven but `gokarna_dm6`, record unchanged for 1.0, 1.1, 1.3 and the tiles and renewed for the mended tops; `SIGNOFF OPEN gokarna_dm6`; `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_sp` also under `--release`, record unchanged |
 
 Each release is named by its commit on main ([doc/releases.rst](doc/releases.rst#release-commits)).
 
