@@ -363,7 +363,7 @@ only, or the whole die with macros where marked). A dash means that the stage do
      - 0
      - 52,395 (layout tool, whole top)
    * - ``release-9``
-     - release bars on the clean-9 build at 0156067: PASS ``dm_tile_1200``, ``gokarna_dm_1200``, ``dm_tile_spare``, ``gokarna_dm_spare``, ``gokarna_dm_sp``, record unchanged; ``gokarna_dm6`` not finished; hand-offs of releases 1.2, 1.4 and 1.6; CI trial of 602496a 52 of 52
+     - release bars on the clean-9 build at 0156067: PASS ``dm_tile_1200``, ``gokarna_dm_1200``, ``dm_tile_spare``, ``gokarna_dm_spare``, ``gokarna_dm_sp``, record unchanged; FAIL ``gokarna_dm6`` on its open mutants goal alone; hand-offs of releases 1.2, 1.4 and 1.6; CI trial of 602496a 52 of 52
      - +79.1, +114.4, +80.5
      - 0
      - +13.6, +11.2, +9.2

@@ -50,9 +50,12 @@ synthesized and 3,700 placed at the top (3,728 on ba50bed), 516.89 um2 of the to
 30 and control 20 of 20. Releases 1.2 and 1.4 gave the figures of ``runs/signoff-clean-9.rst`` (143.53 and
 99.009 mW).
 
-Not finished: ``gokarna_dm6`` (release 1.5) under ``--release`` had passed 26 groups when this record was
-written and was still running. Its verdict is expected to be FAIL on its open mutants goal, which the bars do
-not allow open, but it is not shown here.
+``gokarna_dm6`` (release 1.5) ended at 20:50 UTC (9,615 s) in::
+
+    SIGNOFF FAIL gokarna_dm6 (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, faults
+
+The one failed item is its listed mutants goal, 27 of 30 against 28 of 30 (control 20 of 20), which the bars do
+not allow open; ``record`` passed (75.038 mW, setup +151.7 ps, hold +5.3 ps).
 
 ``make lp-leakage`` ran on this build (exit 0): leakage at SS in the full-load run 3.168 mW for release 1.1's
 ECO top and 1.961 mW for release 1.3's top, totals 106.0 and 84.12 mW at SS.

@@ -154,7 +154,7 @@ ASAP7 as the OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`). Re
 | 1.4 (ID register on spare cells) | d7286e3 | [signoff-clean-6](runs/signoff-clean-6.rst), from a clean checkout of d7286e3, all ten configurations | [release-6](runs/release-6.rst), the release bars of all ten on that build | `SIGNOFF PASS` for the seven above and `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_spare-eco`, all also under `--release`, record unchanged for 1.0 to 1.3 |
 | 1.5 (six candidates) | 3bf8697 | [signoff-clean-7](runs/signoff-clean-7.rst), from a clean checkout of 3bf8697, all eleven configurations | [release-7](runs/release-7.rst), the release bars of all eleven on that build | `SIGNOFF PASS` for the ten above, all also under `--release`, record unchanged for 1.0 to 1.4; `SIGNOFF OPEN gokarna_dm6` (mutants goal), which fails the release bars |
 | 1.6 (single-port memories) | c48126c | [signoff-clean-8](runs/signoff-clean-8.rst), from a clean checkout of c48126c, all twelve configurations | [release-8](runs/release-8.rst), the release bars on that build: 8 passed, 3 (the two ECO tops and 1.3's top) not finished, `gokarna_dm6` stopped | `SIGNOFF PASS` for the ten of 1.0 to 1.4 and `gokarna_dm_sp`, record unchanged for 1.0 to 1.5; `gokarna_dm_sp` also under `--release`; `SIGNOFF OPEN gokarna_dm6` |
-| 1.2, 1.4, 1.5 and 1.6 with the channel mend | 0156067 | [signoff-clean-9](runs/signoff-clean-9.rst), from a clean checkout of ba50bed; stopped at release 1.6's hold-buffer check, which [sp-3](runs/sp-3.rst) mends at 0156067 | [release-9](runs/release-9.rst), the release bars of the mended tops and their tiles on that build, release 1.6 with the layout of sp-3 | `SIGNOFF PASS` for all eleven but `gokarna_dm6`, record unchanged for 1.0, 1.1, 1.3 and the tiles and renewed for the mended tops; `SIGNOFF OPEN gokarna_dm6`; `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_sp` also under `--release`, record unchanged |
+| 1.2, 1.4, 1.5 and 1.6 with the channel mend | 0156067 | [signoff-clean-9](runs/signoff-clean-9.rst), from a clean checkout of ba50bed; stopped at release 1.6's hold-buffer check, which [sp-3](runs/sp-3.rst) mends at 0156067 | [release-9](runs/release-9.rst), the release bars of the mended tops and their tiles on that build, release 1.6 with the layout of sp-3 | `SIGNOFF PASS` for all eleven but `gokarna_dm6`, record unchanged for 1.0, 1.1, 1.3 and the tiles and renewed for the mended tops; `SIGNOFF OPEN gokarna_dm6`; `dm_tile_1200`, `gokarna_dm_1200`, `dm_tile_spare`, `gokarna_dm_spare` and `gokarna_dm_sp` also under `--release`, record unchanged; `gokarna_dm6` under `--release` FAIL on its open mutants goal alone |
 
 Each release is named by its commit on main ([doc/releases.rst](doc/releases.rst#release-commits)).
 
