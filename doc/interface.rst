@@ -680,7 +680,7 @@ make active (COPY xor SWAP), ``SET`` and ``CAND_EN``. Later writes of ``SET`` or
 flight. The compute domain then loads the entries of that set from that copy
 into the tiles and switches all tiles at one ``clk`` edge. When the fabric sees
 the acknowledge, COPY takes the new copy and PENDING clears. PENDING clears at
-most 4 ``hclk`` cycles and 18 ``clk`` cycles after the ``CTRL`` write completes,
+most 5 ``hclk`` cycles and 18 ``clk`` cycles after the ``CTRL`` write completes,
 a previous handshake that is still closing included (16 ``clk`` cycles in
 release 1.5 and 26 in release 1.6).
 
@@ -1186,8 +1186,16 @@ follows.
        ``CTRL`` write completed at edge a or a + 1, or whose request the
        compute domain had not taken by edge a + 2, may or may not start, and
        COPY after the read-back shows which. The compute domain takes a
-       request at the third ``clk`` edge after the ``hclk`` edge that follows
-       the ``CTRL`` write. Every later operation gets its own answer.
+       request at the third ``clk`` edge after the fabric raises its channel
+       request ``req``. The fabric raises ``req`` at the ``hclk`` edge that
+       follows the ``CTRL`` write, unless the handshake of the channel's
+       previous operation is still closing. Then it raises ``req`` later, but
+       no later than the third ``hclk`` edge after the third ``clk`` edge
+       after the edge at which that operation ended. An operation ends at
+       the edge from which ``STATUS`` shows PENDING = 0, SYNCED = 1 or
+       CRST = 0, or one edge before a library read or ``NOVALID`` access (in
+       release 1.6 also a library write) completes. Every later operation
+       gets its own answer.
    * - fabric reset during a library read or ``NOVALID`` access
      - The transfer is lost. A ``NOVALID`` clear in flight may or may not
        take effect.
